@@ -1,0 +1,532 @@
+// Drain of an occasion, with the data word reads, lane weights, lane inputs and lane clock enable.
+module drain_seq
+  import langkawi_pkg::*;
+#(
+  parameter int CREDITS = 13               // beats that the LLR packer can hold
+)
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   occ_start,
+  input  logic                   occ_abort,
+  input  logic [1:0]             occ_symbols,
+  input  logic [8:0]             occ_prbs,
+  input  logic                   rx_done,
+
+  // DATA STORE
+  output logic                   rd_req,
+  output logic [11:0]            rd_address,
+  input  logic [127:0]           rd_data,
+
+  // WEIGHTS
+  output logic                   wl_req,
+  output logic [1:0]             wl_bank,
+  output logic [7:0]             wl_row,
+  input  logic [63:0]            wl_rdata,
+  input  logic                   ww_req,
+  input  logic                   ww_grant,
+  input  logic [63:0]            ww_wdata,
+  input  logic [8:0]             ww_rank,
+  input  logic [1:0]             ww_symbol,
+  input  logic [9:0]             wg_done,
+  input  logic                   scale_valid,
+  input  logic [2:0][4:0]        scale_align0,
+  input  logic [2:0][4:0]        scale_align1,
+  input  logic [2:0][7:0]        scale_shift,
+
+  // LANES
+  output logic                   lane_clock_enable,
+  output logic [LANES-1:0]       lane_in_valid,
+  output logic [LANES-1:0][31:0] lane_y0,
+  output logic [LANES-1:0][31:0] lane_y1,
+  output logic [LANES-1:0][31:0] lane_w0,
+  output logic [LANES-1:0][31:0] lane_w1,
+  output logic [LANES-1:0][4:0]  lane_align0,
+  output logic [LANES-1:0][4:0]  lane_align1,
+  output logic [LANES-1:0][7:0]  lane_shift,
+  output logic [LANES-1:0][3:0]  lane_in_tag,
+  input  logic                   pack_credit,
+  input  logic                   beat_taken
+);
+
+  localparam int QUEUE_DEPTH = 4;
+
+  typedef struct packed {
+    logic [8:0] rank;
+    logic [1:0] symbol;
+  } target_t;
+
+  // OCCASION
+  logic        restart;
+  logic        setup_q;                    // the active set is valid from here on
+  logic [1:0]  symbols_q;
+  logic [8:0]  prbs_q;
+  logic [10:0] words_q;                    // words per symbol
+  logic [11:0] total_q;                    // words of the occasion
+  logic [11:0] nine_prbs;
+
+  assign restart = occ_start | occ_abort;
+  assign nine_prbs = {occ_prbs, 3'd0} + {3'd0, occ_prbs};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      setup_q <= 1'b0;
+    end else begin
+      setup_q <= occ_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      symbols_q <= 2'd1;
+      prbs_q <= 9'd0;
+      words_q <= 11'd0;
+      total_q <= 12'd0;
+    end else begin
+      if (setup_q) begin
+        symbols_q <= occ_symbols;
+        prbs_q <= occ_prbs;
+        words_q <= 11'((nine_prbs + 12'd1) >> 1);
+      end
+      case (symbols_q)
+        2'd3: total_q <= {words_q, 1'b0} + {1'b0, words_q};
+        2'd2: total_q <= {words_q, 1'b0};
+        default: total_q <= {1'b0, words_q};
+      endcase
+    end
+  end
+
+  // DATA READS
+  // Words are read in address order into a queue of four, one cycle after reception ends at the
+  // earliest, so that the intake's last write is in. Four entries cover the three cycles of read
+  // latency at one word a cycle. A read reserves its entry when it is issued.
+  logic                          reading_q;
+  logic [11:0]                   read_address_q;
+  logic [2:0]                    flight_q;         // reads on their way back from the store
+  logic [QUEUE_DEPTH-1:0][127:0] queue_q;
+  logic [1:0]                    head_q;
+  logic [1:0]                    tail_q;
+  logic [2:0]                    count_q;
+  logic [2:0]                    reserved_q;       // entries queued or on their way
+  logic                          pop;
+  logic                          head_ready;
+  logic [127:0]                  head_word;
+
+  assign rd_req = reading_q & ((reserved_q != 3'(QUEUE_DEPTH)) | pop);
+  assign rd_address = read_address_q;
+  assign head_ready = count_q != 3'd0;
+  assign head_word = queue_q[head_q];
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      reading_q <= 1'b0;
+      read_address_q <= 12'd0;
+      flight_q <= 3'd0;
+      head_q <= 2'd0;
+      tail_q <= 2'd0;
+      count_q <= 3'd0;
+      reserved_q <= 3'd0;
+    end else begin
+      if (rx_done && total_q != 12'd0) begin
+        reading_q <= 1'b1;
+      end else if (rd_req && read_address_q == total_q - 12'd1) begin
+        reading_q <= 1'b0;
+      end
+      if (rd_req) begin
+        read_address_q <= read_address_q + 12'd1;
+      end
+      flight_q <= {flight_q[1:0], rd_req};
+      if (flight_q[2]) begin
+        tail_q <= tail_q + 2'd1;
+      end
+      if (pop) begin
+        head_q <= head_q + 2'd1;
+      end
+      count_q <= count_q + {2'd0, flight_q[2]} - {2'd0, pop};
+      reserved_q <= reserved_q + {2'd0, rd_req} - {2'd0, pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flight_q[2]) begin
+      queue_q[tail_q] <= rd_data;
+    end
+  end
+
+  // WORD POSITION
+  // A word holds data REs 2j and 2j + 1 of its symbol, and a PRB has nine, so the odd RE lies in the
+  // next PRB when the even one is a PRB's last (position 8).
+  logic [1:0]  word_symbol_q;
+  logic [10:0] word_index_q;
+  logic [3:0]  word_position_q;            // position of the even RE within its PRB
+  logic        word_first_q;
+  logic        end_q;                      // the word is its symbol's last
+  logic        final_q;                    // the word belongs to the final symbol
+  logic        half;
+  logic        last_word;
+  logic        straddle;
+  logic        finish_prb;
+
+  assign half = end_q & prbs_q[0];
+  assign last_word = end_q & final_q;
+  assign straddle = (word_position_q == 4'd8) & ~half;
+  assign finish_prb = word_position_q >= 4'd7;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      word_symbol_q <= 2'd0;
+      word_index_q <= 11'd0;
+      word_position_q <= 4'd0;
+      word_first_q <= 1'b1;
+    end else if (pop) begin
+      word_first_q <= 1'b0;
+      if (end_q) begin
+        word_symbol_q <= word_symbol_q + 2'd1;
+        word_index_q <= 11'd0;
+        word_position_q <= 4'd0;
+      end else begin
+        word_index_q <= word_index_q + 11'd1;
+        word_position_q <= (word_position_q >= 4'd7) ? word_position_q - 4'd7 : word_position_q + 4'd2;
+      end
+    end
+  end
+
+  // The flags of the next word are compared ahead, so that a pop only selects them.
+  logic end_now;
+  logic end_after_pop;
+  logic final_now;
+  logic final_after_pop;
+
+  assign end_now = word_index_q == words_q - 11'd1;
+  assign end_after_pop = end_q ? (words_q == 11'd1) : (word_index_q + 11'd2 == words_q);
+  assign final_now = word_symbol_q == symbols_q - 2'd1;
+  assign final_after_pop = end_q ? (word_symbol_q + 2'd2 == symbols_q) : final_now;
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      end_q <= end_after_pop;
+      final_q <= final_after_pop;
+    end else begin
+      end_q <= end_now;
+      final_q <= final_now;
+    end
+  end
+
+  // WEIGHT PROGRESS
+  // Weights are written in rank order and, within a rank, in symbol order, so the last granted write
+  // tells which weights are in the store.
+  logic       progress_valid_q;
+  logic [8:0] progress_rank_q;
+  logic [1:0] progress_symbol_q;
+  logic       snoop;
+
+  assign snoop = ww_req & ww_grant;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      progress_valid_q <= 1'b0;
+    end else if (snoop) begin
+      progress_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (snoop) begin
+      progress_rank_q <= ww_rank;
+      progress_symbol_q <= ww_symbol;
+    end
+  end
+
+  function automatic logic written(input target_t target);
+    logic stored;
+    stored = progress_valid_q & ((progress_rank_q > target.rank)
+                                 | ((progress_rank_q == target.rank) & (progress_symbol_q >= target.symbol)));
+    return stored | (wg_done > {1'b0, target.rank});
+  endfunction
+
+  function automatic target_t successor(input target_t target, input logic [8:0] prbs);
+    target_t result;
+    if (target.rank + 9'd1 >= prbs) begin
+      result.rank = 9'd0;
+      result.symbol = target.symbol + 2'd1;
+    end else begin
+      result.rank = target.rank + 9'd1;
+      result.symbol = target.symbol;
+    end
+    return result;
+  endfunction
+
+  // LANE WEIGHTS
+  // Two hold registers carry the weights of the current and the next PRB of the drain (by rank, and
+  // symbol after symbol). A weight is taken from a granted write as it passes, or read from the store
+  // in the cycle its target is set if it was written before. The read is back four cycles later, and
+  // the first word that needs it is at least five words away, so the lanes never wait for a read.
+  target_t     cur_target_q;
+  target_t     next_target_q;
+  logic        cur_valid_q;
+  logic        next_valid_q;
+  logic        cur_pending_q;
+  logic        next_pending_q;
+  logic [63:0] cur_weight_q;
+  logic [63:0] next_weight_q;
+  logic        shift;
+  target_t     cur_target;
+  target_t     next_target;
+  target_t     after_next;
+  logic        cur_valid;
+  logic        next_valid;
+  logic        cur_pending;
+  logic        next_pending;
+  logic [63:0] cur_weight;
+  logic        cur_written;
+  logic        next_written;
+  logic        cur_snoop;
+  logic        next_snoop;
+  logic        cur_return;
+  logic        next_return;
+  logic        fetch_cur;
+  logic        fetch_next;
+  logic [3:1]  fetch_q;
+  target_t     fetch_target_q [3:1];
+  target_t     fetch_target;
+  target_t     returned;
+
+  assign shift = pop & finish_prb;
+  assign after_next = successor(next_target_q, prbs_q);
+
+  assign cur_target = shift ? next_target_q : cur_target_q;
+  assign next_target = shift ? after_next : next_target_q;
+  assign cur_valid = shift ? next_valid_q : cur_valid_q;
+  assign next_valid = ~shift & next_valid_q;
+  assign cur_pending = shift ? next_pending_q : cur_pending_q;
+  assign next_pending = ~shift & next_pending_q;
+  assign cur_weight = shift ? next_weight_q : cur_weight_q;
+  assign cur_written = shift ? written(next_target_q) : written(cur_target_q);
+  assign next_written = shift ? written(after_next) : written(next_target_q);
+
+  assign returned = fetch_target_q[3];
+  assign cur_snoop = snoop & ({ww_rank, ww_symbol} == cur_target) & ~cur_valid;
+  assign next_snoop = snoop & ({ww_rank, ww_symbol} == next_target) & ~next_valid;
+  assign cur_return = fetch_q[3] & (returned == cur_target) & cur_pending;
+  assign next_return = fetch_q[3] & (returned == next_target) & next_pending;
+  // A weight that the progress already counts as written is never written again, so a read and a
+  // snoop of the same weight exclude each other and the read needs no term of the write port.
+  assign fetch_cur = ~cur_valid & ~cur_pending & cur_written;
+  assign fetch_next = ~fetch_cur & ~next_valid & ~next_pending & next_written & (next_target.symbol < symbols_q);
+  assign fetch_target = fetch_cur ? cur_target : next_target;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      cur_target_q <= '0;
+      next_target_q <= '0;
+      cur_valid_q <= 1'b0;
+      next_valid_q <= 1'b0;
+      cur_pending_q <= 1'b0;
+      next_pending_q <= 1'b0;
+    end else if (setup_q) begin
+      cur_target_q <= '0;
+      next_target_q <= successor('0, occ_prbs);
+      cur_valid_q <= 1'b0;
+      next_valid_q <= 1'b0;
+      cur_pending_q <= 1'b0;
+      next_pending_q <= 1'b0;
+    end else begin
+      cur_target_q <= cur_target;
+      next_target_q <= next_target;
+      cur_valid_q <= cur_valid | cur_snoop | cur_return;
+      next_valid_q <= next_valid | next_snoop | next_return;
+      cur_pending_q <= (cur_pending & ~cur_return) | fetch_cur;
+      next_pending_q <= (next_pending & ~next_return) | fetch_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cur_snoop) begin
+      cur_weight_q <= ww_wdata;
+    end else if (cur_return) begin
+      cur_weight_q <= wl_rdata;
+    end else begin
+      cur_weight_q <= cur_weight;
+    end
+    if (next_snoop) begin
+      next_weight_q <= ww_wdata;
+    end else if (next_return) begin
+      next_weight_q <= wl_rdata;
+    end
+  end
+
+  // WEIGHT READS
+  // Rank r of symbol l lies in bank r mod 4, row 66 l + r / 4.
+  logic [7:0] symbol_row;
+
+  always_comb begin
+    case (fetch_target.symbol)
+      2'd1: symbol_row = 8'd66;
+      2'd2: symbol_row = 8'd132;
+      default: symbol_row = 8'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      wl_req <= 1'b0;
+      fetch_q <= '0;
+    end else begin
+      wl_req <= fetch_cur | fetch_next;
+      fetch_q <= {fetch_q[2:1], wl_req};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_cur || fetch_next) begin
+      wl_bank <= fetch_target.rank[1:0];
+      wl_row <= symbol_row + {1'b0, fetch_target.rank[8:2]};
+      fetch_target_q[1] <= fetch_target;
+    end
+    fetch_target_q[2] <= fetch_target_q[1];
+    fetch_target_q[3] <= fetch_target_q[2];
+  end
+
+  // CREDITS
+  // A beat takes a credit when it enters the lanes and returns it when it leaves the LLR port, so the
+  // packer never overflows while llr_ready is low.
+  logic [5:0] credits_q;
+  logic       beat;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credits_q <= 6'(CREDITS);
+    end else begin
+      credits_q <= credits_q - {5'd0, beat} + {5'd0, pack_credit};
+    end
+  end
+
+  // LANE INPUTS
+  // Tag bits are [3] first beat of the occasion, [2] odd RE of the word, [1] half word and [0] final beat.
+  logic [1:0] scale_symbol;
+
+  assign scale_symbol = word_symbol_q;
+
+  if (LANES == 2) begin : g_two
+    logic go;
+
+    assign go = head_ready & (credits_q != 6'd0) & cur_valid_q & (~straddle | next_valid_q);
+    assign pop = go;
+    assign beat = go;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lane_in_valid <= '0;
+      end else begin
+        lane_in_valid <= {go & ~half, go};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (go) begin
+        lane_y0[0] <= head_word[31:0];
+        lane_y1[0] <= head_word[63:32];
+        lane_w0[0] <= cur_weight_q[31:0];
+        lane_w1[0] <= cur_weight_q[63:32];
+        lane_in_tag[0] <= {word_first_q, 1'b0, half, last_word};
+        lane_y0[1] <= head_word[95:64];
+        lane_y1[1] <= head_word[127:96];
+        lane_w0[1] <= straddle ? next_weight_q[31:0] : cur_weight_q[31:0];
+        lane_w1[1] <= straddle ? next_weight_q[63:32] : cur_weight_q[63:32];
+        lane_in_tag[1] <= {word_first_q, 1'b1, half, last_word};
+        for (int lane = 0; lane < 2; lane++) begin
+          lane_align0[lane] <= scale_align0[scale_symbol];
+          lane_align1[lane] <= scale_align1[scale_symbol];
+          lane_shift[lane] <= scale_shift[scale_symbol];
+        end
+      end
+    end
+
+    // CHECKS
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(head_ready && (credits_q != 6'd0)
+                  && ((!cur_valid_q && cur_pending_q) || (straddle && !next_valid_q && next_pending_q))));
+        assert (!go || scale_valid);
+      end
+    end
+  end else begin : g_one
+    // One lane takes the even RE of a word and then the odd one.
+    logic phase_q;
+    logic go_even;
+    logic go_odd;
+    logic odd_straddle;
+
+    assign go_even = ~phase_q & head_ready & (credits_q != 6'd0) & cur_valid_q;
+    assign go_odd = phase_q & (straddle ? next_valid_q : cur_valid_q);
+    assign pop = go_odd | (go_even & half);
+    assign beat = go_even;
+    assign odd_straddle = phase_q & straddle;
+
+    always_ff @(posedge clk) begin
+      if (rst || restart) begin
+        phase_q <= 1'b0;
+      end else if (go_even && !half) begin
+        phase_q <= 1'b1;
+      end else if (go_odd) begin
+        phase_q <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lane_in_valid <= '0;
+      end else begin
+        lane_in_valid <= go_even | go_odd;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (go_even || go_odd) begin
+        lane_y0[0] <= phase_q ? head_word[95:64] : head_word[31:0];
+        lane_y1[0] <= phase_q ? head_word[127:96] : head_word[63:32];
+        lane_w0[0] <= odd_straddle ? next_weight_q[31:0] : cur_weight_q[31:0];
+        lane_w1[0] <= odd_straddle ? next_weight_q[63:32] : cur_weight_q[63:32];
+        lane_in_tag[0] <= {word_first_q, phase_q, half, last_word};
+        lane_align0[0] <= scale_align0[scale_symbol];
+        lane_align1[0] <= scale_align1[scale_symbol];
+        lane_shift[0] <= scale_shift[scale_symbol];
+      end
+    end
+
+    // CHECKS
+    always_ff @(posedge clk) begin
+      if (!rst) begin
+        assert (!(head_ready && (credits_q != 6'd0) && !phase_q && !cur_valid_q && cur_pending_q));
+        assert (!(phase_q && straddle && !next_valid_q && next_pending_q));
+        assert (!go_even || scale_valid);
+      end
+    end
+  end
+
+  // LANE CLOCK
+  // The lanes run from the first weight, one cycle ahead of their first input, until the final beat
+  // has left them.
+  logic lanes_on_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart || beat_taken) begin
+      lanes_on_q <= 1'b0;
+    end else if (cur_snoop || cur_return) begin
+      lanes_on_q <= 1'b1;
+    end
+  end
+
+  assign lane_clock_enable = lanes_on_q;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(cur_snoop && fetch_cur) && !(next_snoop && fetch_next));
+      assert (!(flight_q[2] && count_q == 3'(QUEUE_DEPTH)));
+      assert (!pop || end_q == end_now);
+      assert (!(beat && credits_q == 6'd0));
+    end
+  end
+
+endmodule
