@@ -1,0 +1,257 @@
+Langkawi-PDCCH verification
+===========================
+
+The top-level bench ``langkawi_pdcch_tb`` (``tb/``) drives the block only at
+its ports and checks what the interface notes (Langkawi-PDCCH interface)
+state there. It was written from the specification and the interface notes,
+not from the RTL, and it never reaches inside ``dut``. Every expected value
+comes from the reference model, whose case generator (``model/gen_cases.py``)
+writes one folder per run under ``tests/cases/``. The bench holds no
+arithmetic of its own.
+
+Structure
+---------
+
+One command thread reads the case's command stream in order and hands work to
+the drivers. The drivers and monitors run on their own clock edges.
+
+* ``clk`` takes its period from ``+period_ns`` (0.9042 ns by default) and
+  ``host_clk`` runs at 4.069 ns, started 1.371 ns in so that the two clocks
+  have no fixed phase.
+* The RE driver keeps a queue of REs and offers them in order. With
+  ``+re_stall=P`` it drops ``re_valid`` in P% of the cycles, also while an RE
+  is offered and not yet taken, which the interface allows. The data pins
+  carry noise in those gaps, so a design that samples them without
+  ``re_valid`` fails.
+* The LLR checker pulls ``llr_ready`` low in P% of the cycles with
+  ``+llr_stall=P`` and compares every beat it takes with the next expected
+  beat.
+* The host driver runs the four-phase handshake on ``host_clk`` and checks
+  the read data of each ``REG_READ``.
+* A monitor in each clock domain checks the reset behaviour and the handshake
+  rules at every edge.
+* ``+seed=N`` seeds the stall patterns, which come from the bench's own
+  generator and are the same on every simulator.
+
+The command thread changes inputs 1 ps after the clock edge. Verilator turns a
+non-blocking assignment in an initial block into a blocking one, which would
+race with the design's sampling.
+
+A run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` and the
+reason at the first fault.
+
+Case format
+-----------
+
+A run is selected by ``+test=NAME`` and reads ``tests/cases/NAME/cmd.hex``
+(one 128-bit word a line) and ``tests/cases/NAME/llr.hex`` (one 64-bit word a
+line) with ``$readmemh``. Both end with a line of ``f`` digits that fills the
+word. The bench first reads every line as text and fails on anything but one
+word of hex digits, because ``$readmemh`` takes x and z digits as zero and
+cuts words that are too long without a warning. ``about.txt`` beside them
+describes the case and is not read.
+
+The opcode of a command is in [127:120].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 80
+
+   * - code
+     - command
+     - fields and action
+   * - 0x01
+     - REG_WRITE
+     - [39:32] address, [31:0] data. Blocks until ``reg_ack`` has fallen.
+   * - 0x02
+     - REG_READ
+     - [39:32] address, [31:0] expected value, [95:64] mask. Blocks, and
+       fails unless the read data equals the expected value under the mask.
+   * - 0x03
+     - RE
+     - [31:0] ``re_data0``, [63:32] ``re_data1``, [64] ``re_sos``, [65]
+       ``re_first``, [66] mark, [71:68] ``re_exp0``, [75:72] ``re_exp1``.
+       Queued without blocking. The mark is set on the last RE of an
+       occasion's final symbol.
+   * - 0x04
+     - RE_WAIT
+     - Blocks until every queued RE has been taken.
+   * - 0x05
+     - LLR_WAIT
+     - Blocks until every expected beat of occasions up to tag [47:40] has
+       been checked, and fails after [31:0] cycles of ``clk``.
+   * - 0x06
+     - IDLE
+     - Waits [31:0] cycles of ``clk``.
+   * - 0x07
+     - CORE_RESET
+     - Holds ``rst_n`` low for [31:0] cycles of ``clk`` (at least 4). The
+       remaining beats of occasion [47:40] are dropped when ``rst_n`` rises
+       (0xff drops none). The RE queue is kept.
+   * - 0x08
+     - HOST_RESET
+     - Holds ``host_rst_n`` low for [31:0] cycles of ``host_clk`` (at least
+       4). The next command starts in the first host cycle after it.
+   * - 0x09
+     - FIRST_REG
+     - The next register command raises ``reg_req`` in the first
+       ``host_clk`` cycle after the latest release of either reset. The run
+       fails if that cycle has already passed.
+   * - 0x0a
+     - DONE
+     - Waits for the RE queue and every expected beat, watches 500 more
+       cycles for stray beats, prints the figures and ends the run.
+
+A register command that is directly followed by HOST_RESET is cut by that
+reset two host cycles after ``reg_req`` rises, whether or not it has been
+acknowledged. Its read data is not checked, and the case must not depend on
+whether it took effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits of an llr.hex word
+     - field
+   * - [31:0]
+     - ``llr_data``
+   * - [32]
+     - ``llr_last``
+   * - [33]
+     - ``llr_half``
+   * - [47:40]
+     - occasion tag, 0 to 254, never falling from one line to the next
+
+All other bits are zero, and a half beat has zero in [31:16]. The bench
+rejects a file that breaks these rules.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - plusargs
+     - what the run covers
+   * - ``+test=workload``
+     - Two full occasions back to back (264-PRB carrier, every PRB in the
+       CORESET, 3 symbols). Prints the three figures and gives the activity
+       for power.
+   * - ``+test=stalls +re_stall=30 +llr_stall=30 +seed=1``
+     - A full occasion and a 2-symbol occasion under random ``re_valid`` gaps
+       and ``llr_ready`` lows, the second queued behind the first drain.
+   * - ``+test=partial``
+     - 1-symbol and 2-symbol occasions, odd N, bitmap gaps of multiples of
+       four PRBs, carriers down to 32 PRBs, non-zero ``crb_start``, N = 1
+       and an empty CORESET.
+   * - ``+test=backtoback``
+     - Four occasions that carry the loop state under a frequency drift, arms
+       during RECEIVE and during DRAIN, a second arm before the first RE, and
+       readback of FREQ, ABS_PHASE, THETA and PHI.
+   * - ``+test=core_reset``
+     - ``rst_n`` alone in mid-RECEIVE and in mid-DRAIN, an access and an RE in
+       the first cycle after each, then a full occasion.
+   * - ``+test=host_reset``
+     - ``host_rst_n`` alone during an access and during an occasion, which
+       must finish unharmed, and an access in the first host cycle after.
+   * - ``+test=extremes``
+     - Exponents 0 and 15 with the ports differing, inputs at full scale,
+       LLR saturation, a negative LLR shift, a shift above 47 and zero input.
+   * - ``+test=protocol``
+     - Early ``re_sos``, ``re_first`` during RECEIVE, a late ``re_sos``, more
+       symbols than configured, REs while nothing is armed, and the STATUS
+       error bits with their clearing.
+   * - ``+test=registers``
+     - Reset value and every field of every register, unmapped addresses,
+       CTRL reading 0, and the W1C bits.
+
+Checks at the ports
+-------------------
+
+* Every beat that is taken equals the next expected beat in all 34 bits
+  (data, ``llr_last`` and ``llr_half``). A beat when none is expected fails,
+  and so does an LLR byte of 0x80, which lies outside -127 to 127.
+* Once ``llr_valid`` is high and the beat is not taken, ``llr_valid`` and the
+  beat stay unchanged until the transfer, except when ``rst_n`` is low.
+* In runs with ``llr_stall`` at 0, the first cycle with ``llr_valid`` high
+  after a marked RE must come at most 62 cycles after that RE's transfer. We
+  count clock edges from the transfer edge to the first edge that samples
+  ``llr_valid`` high, so a beat offered right after the transfer counts as 1.
+* ``re_ready``, ``llr_valid``, ``llr_last`` and ``llr_half`` are low while
+  the core is in reset and for two cycles after ``rst_n`` rises.
+* ``reg_ack`` is low while ``host_rst_n`` is low and for two host cycles
+  after it rises, and ``reg_rdata`` keeps its value during the host reset.
+* ``reg_ack`` rises only while ``reg_req`` is high and falls only after
+  ``reg_req`` has fallen, and ``reg_rdata`` stays unchanged while ``reg_ack``
+  is high. After an access cut by a host reset, an acknowledge without a
+  request is allowed until the next handshake completes.
+* Register reads match the model under the case's mask.
+* A watchdog fails the run when no RE, beat, register access or command has
+  moved for 20,000 cycles, and any run fails after 5,000,000 cycles.
+
+The interface notes (Resets) have the outputs low while the reset pin is low.
+A reset reaches the logic through a two-flop synchronizer and then the output
+registers, so we start the check at the fourth edge that samples the pin low.
+A beat or an RE that is taken in the first three edges is still checked or
+consumed as usual.
+
+Figures
+-------
+
+The bench prints the figures that sign-off reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - line
+     - value
+   * - ``FIGURE first_llr_cycles N``
+     - worst first-LLR count of the run, in every run that measured one with
+       ``llr_stall`` at 0
+   * - ``FIGURE drain_cycles N``
+     - cycles from the first to the last beat, inclusive, of a full 264-PRB
+       3-symbol occasion with ``llr_ready`` high (the worst of the run)
+   * - ``FIGURE lanes N``
+     - the package constant ``LANES``
+
+The workload run fails if it measured no first LLR or no full drain, so its
+figures are always there. The locked goals are the first-LLR bound and
+``drain_cycles`` times ``lanes`` at most 7,200.
+
+Memory models
+-------------
+
+``tb/models/fakeram_256x128.v`` and ``tb/models/fakeram_256x64.v`` replace
+the kit's fakeram models, with the same module and port names. A write
+replaces the word, where the kit's model ORs it into the old one. A read
+returns the word one cycle later, and a read in the cycle of a write to the
+same row returns the old word. On a cycle without ``ce_in``, ``rd_out`` keeps
+its value, where the kit's model drives X. An unknown enable or address spoils
+the whole array in a four-state simulator, as in the kit's model.
+
+Running the bench
+-----------------
+
+Sign-off builds the bench with Verilator, together with the models of the
+kit's cells and of the SRAM macros, and runs every run listed in
+``design.json``::
+
+    signoff run signoff/langkawi_pdcch.toml --only design,bench
+
+A single run can then be repeated from the project's root with the program
+that it built. The command of each run lies beside its log in
+``build/signoff/langkawi_pdcch/bench/``::
+
+    build/signoff/langkawi_pdcch/bench/obj/bench +test=stalls +re_stall=30 +llr_stall=30 +seed=1 +period_ns=0.9042
+
+Not checked here
+----------------
+
+* That no lane weight read waits is internal to the design and is left to an
+  assertion in the RTL. The drain figure shows a stall only as lost cycles.
+* That ``re_ready`` does not depend on ``re_valid`` in the same cycle is a
+  matter of structure. The bench only sees registered outputs.
+* Verilator has two states, so unknown values are not seen. The four-state
+  run after reset and the scan shift simulation are separate scripts.
