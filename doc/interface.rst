@@ -90,8 +90,9 @@ A symbol is complete after its 12 P REs. The occasion's reception ends with the
 last RE of its L-th symbol. REs of further symbols (more symbols than
 configured) are then taken outside the occasion and discarded. Fewer symbols
 than configured end with the next occasion's ``re_first``, which aborts the
-occasion. An aborted occasion sends no LLR. Loop updates that it already made
-(its frequency and absolute phase) are kept.
+occasion. An aborted occasion sends no LLR. Its start-time update of the absolute phase
+is kept, and so is the loop update of every symbol that was complete before
+the abort, even when the update lands a few cycles after it.
 
 LLR output
 ----------

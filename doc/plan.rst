@@ -333,25 +333,29 @@ Pipeline and latency
 
 The data REs, the estimates, the residuals and, for three symbols, the
 partial sums are ready before the final symbol ends. After the last RE of the
-final symbol only this chain remains (plan figures, in cycles of ``clk``):
+final symbol only this chain remains (cycles of ``clk`` as built, for three
+symbols):
 
 ==============================================================  =======
 step after the last RE                                          cycles
 ==============================================================  =======
-last PRB's estimate and residual term (symbol 0 read ahead)     6
-normalization and CORDIC vectoring, two iterations a cycle      9
-loop update, error and two gain multiplies                      4
-phasor of the final symbol, CORDIC rotation                     9
+RE register and end of symbol                                   2
+last PRB's estimate and residual term; the estimator shares
+one two-product unit over the three DMRS REs of a PRB           9
+normalization and CORDIC vectoring, two iterations a cycle      10
+loop update, error and two gain multiplies                      3
+phasor of the final symbol, CORDIC rotation                     8
 hbar(0) = partial sum + estimate x phasor, round, saturate;
-w(0, 0) = conj(hbar(0))                                         7
-weight into lane 0, bypassing the weight store                  3
+w(0, 0) = conj(hbar(0)) written to the weight store             7
+weight taken from the write port into lane 0                    3
 lane multiply, port alignment, sum, shift, round, saturate      7
-LLR pack and output register                                    1
-total                                                           46
+LLR pack and output register                                    at most 3
 ==============================================================  =======
 
-The budget leaves 16 cycles of margin to the 62-cycle target. The bound is
-specified for a CORESET of at least 6 PRBs (the smallest NR CORESET), with
+The bench measures 49 cycles from the last RE to the first beat, against the
+62-cycle target. A one-symbol occasion skips the vectoring, loop and rotation
+steps.
+The bound is specified for a CORESET of at least 6 PRBs (the smallest NR CORESET), with
 ``llr_ready`` high.
 
 Rates

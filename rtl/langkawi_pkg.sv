@@ -2,7 +2,7 @@
 package langkawi_pkg;
 
   // COMBINING
-  localparam int LANES = 2;                // accepted 1 to 2
+  localparam int LANES = 1;                // set by the first synthesis, accepted 1 to 2
 
   // CARRIER AND CORESET
   localparam int MAX_PRBS = 264;
