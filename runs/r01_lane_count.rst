@@ -7,15 +7,14 @@ with the flow's synthesis settings (``make synth``: slang front end, no stock
 adder map, ABC speed script, LVT, RVT and SLVT libraries at SS), once with each
 lane count, on the RTL of commit fcfc909.
 
-=====  ========  ===========  =====  ====================
-LANES  cells     flops        area   standard-cell area
-=====  ========  ===========  =====  ====================
-1      89,123    9,044        35,691 10,923 um2
-2      104,244   10,015       37,582 12,813 um2
-=====  ========  ===========  =====  ====================
+=====  =======  ======  ==============  ==================
+LANES  cells    flops   area (um2)      standard cells (um2)
+=====  =======  ======  ==============  ==================
+1      89,123   9,044   35,691          10,923
+2      104,244  10,015  37,582          12,813
+=====  =======  ======  ==============  ==================
 
-Cell counts include the 22 macros; areas are in um2 and include the macros
-(about 24,800 um2). Yosys's own statistics, from
+Cell counts and the area include the 22 macros (about 24,800 um2). Yosys's own statistics, from
 ``build/.../reports/asap7/langkawi_pdcch/base/synth_stat.txt``::
 
     LANES=2:   104244 3.76E+04 cells
