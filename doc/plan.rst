@@ -136,8 +136,8 @@ c_init of section 7.4.1.3.1 for the PDCCH DMRS::
     c_init(l) = (2**17 * (14 * slot + l + 1) * (2 * nid + 1) + 2 * nid) mod 2**31
 
 where slot is ``OCC_CFG.slot``, l is the symbol number in the slot
-(``OCC_CFG.start`` plus the symbol index in the occasion) and nid is
-``SCRAMBLE.nid``. The DMRS RE at subcarrier k = 1 + 4 i (i = 0, 1, 2) of
+(``OCC_CFG.start`` plus the symbol index in the occasion, modulo 16, so that a
+start of 14 or 15 wraps in the 4-bit field) and nid is ``SCRAMBLE.nid``. The DMRS RE at subcarrier k = 1 + 4 i (i = 0, 1, 2) of
 carrier PRB n uses sequence index m = 3 (crb + n) + i, where crb is
 ``CARRIER.crb_start``, the common resource block of carrier PRB 0. The bits
 are a = c(2m) and b = c(2m + 1), and the signs are sa = 1 - 2a, sb = 1 - 2b.

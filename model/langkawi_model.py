@@ -72,7 +72,7 @@ def gold(cinit, length):
 
 
 def dmrs_signs(config, symbol_index):
-    cinit = c_init(config.slot, config.start + symbol_index, config.nid)
+    cinit = c_init(config.slot, (config.start + symbol_index) % 16, config.nid)
     sequence = gold(cinit, 6 * (config.crb_start + config.prbs))
     signs = {}
     for prb in config.coreset:

@@ -242,7 +242,7 @@ module ctrl_regs
 
   // CORESET SIZE
   // The PRBs of the armed bitmap below P are counted one 32-bit word a cycle after the arm, in three
-  // steps (mask, count, add).
+  // steps (mask, count each half word, add).
   logic                   counting_q;
   logic [3:0]             count_word_q;
   logic                   counted_q;
@@ -250,28 +250,25 @@ module ctrl_regs
   logic [9:0]             count_limit;
   logic [31:0]            count_mask;
   logic [31:0]            masked_q;
-  logic [5:0]             ones_q;
+  logic [4:0]             low_ones_q;
+  logic [4:0]             high_ones_q;
   logic [1:0]             count_step_q;            // masked word and its ones in flight
   logic [1:0]             count_last_q;            // the word in that step is the last one
 
-  function automatic logic [5:0] ones32(input logic [31:0] bits);
-    logic [15:0][1:0] pairs;
-    logic [7:0][2:0]  quads;
-    logic [3:0][3:0]  octets;
-    logic [1:0][4:0]  halves;
-    for (int i = 0; i < 16; i++) begin
+  function automatic logic [4:0] ones16(input logic [15:0] bits);
+    logic [7:0][1:0] pairs;
+    logic [3:0][2:0] quads;
+    logic [1:0][3:0] octets;
+    for (int i = 0; i < 8; i++) begin
       pairs[i] = {1'b0, bits[2 * i]} + {1'b0, bits[2 * i + 1]};
     end
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 4; i++) begin
       quads[i] = {1'b0, pairs[2 * i]} + {1'b0, pairs[2 * i + 1]};
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 2; i++) begin
       octets[i] = {1'b0, quads[2 * i]} + {1'b0, quads[2 * i + 1]};
     end
-    for (int i = 0; i < 2; i++) begin
-      halves[i] = {1'b0, octets[2 * i]} + {1'b0, octets[2 * i + 1]};
-    end
-    return {1'b0, halves[0]} + {1'b0, halves[1]};
+    return {1'b0, octets[0]} + {1'b0, octets[1]};
   endfunction
 
   assign count_bitmap = BITMAP_BITS'(bitmap_a);
@@ -306,7 +303,7 @@ module ctrl_regs
       count_step_q <= {count_step_q[0], counting_q};
       count_last_q <= {count_last_q[0], counting_q && count_word_q == 4'(BITMAP_WORDS - 1)};
       if (count_step_q[1]) begin
-        prbs_a <= prbs_a + {3'd0, ones_q};
+        prbs_a <= prbs_a + {4'd0, low_ones_q} + {4'd0, high_ones_q};
       end
       if (count_last_q[1]) begin
         counted_q <= 1'b1;
@@ -316,7 +313,8 @@ module ctrl_regs
 
   always_ff @(posedge clk) begin
     masked_q <= count_bitmap[32 * count_word_q +: 32] & count_mask;
-    ones_q <= ones32(masked_q);
+    low_ones_q <= ones16(masked_q[15:0]);
+    high_ones_q <= ones16(masked_q[31:16]);
   end
 
   assign arm_counted = counted_q;

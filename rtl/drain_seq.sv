@@ -60,7 +60,8 @@ module drain_seq
   logic        restart;
   logic        setup_q;                    // the active set is valid from here on
   logic [1:0]  symbols_q;
-  logic [8:0]  prbs_q;
+  logic        odd_prbs_q;                 // N is odd, so each symbol ends on a half word
+  logic [8:0]  last_rank_q;                // N - 1
   logic [10:0] words_q;                    // words per symbol
   logic [11:0] total_q;                    // words of the occasion
   logic [11:0] nine_prbs;
@@ -79,13 +80,15 @@ module drain_seq
   always_ff @(posedge clk) begin
     if (rst) begin
       symbols_q <= 2'd1;
-      prbs_q <= 9'd0;
+      odd_prbs_q <= 1'b0;
+      last_rank_q <= 9'd0;
       words_q <= 11'd0;
       total_q <= 12'd0;
     end else begin
       if (setup_q) begin
         symbols_q <= occ_symbols;
-        prbs_q <= occ_prbs;
+        odd_prbs_q <= occ_prbs[0];
+        last_rank_q <= occ_prbs - 9'd1;
         words_q <= 11'((nine_prbs + 12'd1) >> 1);
       end
       case (symbols_q)
@@ -102,6 +105,9 @@ module drain_seq
   // latency at one word a cycle. A read reserves its entry when it is issued.
   logic                          reading_q;
   logic [11:0]                   read_address_q;
+  logic [7:0]                    read_high_plus_q; // read_address_q[11:4] + 1
+  logic [11:0]                   read_next;
+  logic                          read_last_q;      // read_address_q is the occasion's last word
   logic [2:0]                    flight_q;         // reads on their way back from the store
   logic [QUEUE_DEPTH-1:0][127:0] queue_q;
   logic [1:0]                    head_q;
@@ -113,6 +119,17 @@ module drain_seq
   logic [127:0]                  head_word;
 
   assign rd_req = reading_q & ((reserved_q != 3'(QUEUE_DEPTH)) | pop);
+
+  // The low four address bits count on their own and the high bits take a registered increment, so
+  // that the late rd_req only passes a short carry chain.
+  always_comb begin
+    read_next[3:0] = read_address_q[3:0] + 4'd1;
+    if (read_address_q[3:0] == 4'hf) begin
+      read_next[11:4] = read_high_plus_q;
+    end else begin
+      read_next[11:4] = read_address_q[11:4];
+    end
+  end
   assign rd_address = read_address_q;
   assign head_ready = count_q != 3'd0;
   assign head_word = queue_q[head_q];
@@ -129,11 +146,11 @@ module drain_seq
     end else begin
       if (rx_done && total_q != 12'd0) begin
         reading_q <= 1'b1;
-      end else if (rd_req && read_address_q == total_q - 12'd1) begin
+      end else if (rd_req && read_last_q) begin
         reading_q <= 1'b0;
       end
       if (rd_req) begin
-        read_address_q <= read_address_q + 12'd1;
+        read_address_q <= read_next;
       end
       flight_q <= {flight_q[1:0], rd_req};
       if (flight_q[2]) begin
@@ -148,6 +165,12 @@ module drain_seq
   end
 
   always_ff @(posedge clk) begin
+    read_high_plus_q <= read_address_q[11:4] + 8'd1;
+    if (rd_req) begin
+      read_last_q <= read_address_q == total_q - 12'd2;
+    end else begin
+      read_last_q <= read_address_q == total_q - 12'd1;
+    end
     if (flight_q[2]) begin
       queue_q[tail_q] <= rd_data;
     end
@@ -167,7 +190,7 @@ module drain_seq
   logic        straddle;
   logic        finish_prb;
 
-  assign half = end_q & prbs_q[0];
+  assign half = end_q & odd_prbs_q;
   assign last_word = end_q & final_q;
   assign straddle = (word_position_q == 4'd8) & ~half;
   assign finish_prb = word_position_q >= 4'd7;
@@ -237,16 +260,16 @@ module drain_seq
     end
   end
 
-  function automatic logic written(input target_t target);
-    logic stored;
-    stored = progress_valid_q & ((progress_rank_q > target.rank)
-                                 | ((progress_rank_q == target.rank) & (progress_symbol_q >= target.symbol)));
-    return stored | (wg_done > {1'b0, target.rank});
+  function automatic logic stored(input target_t target);
+    return progress_valid_q & ({progress_rank_q, progress_symbol_q} >= target);
   endfunction
 
-  function automatic target_t successor(input target_t target, input logic [8:0] prbs);
+  // Targets past the final symbol stop at symbol 3, which is never read.
+  function automatic target_t successor(input target_t target, input logic [8:0] last_rank);
     target_t result;
-    if (target.rank + 9'd1 >= prbs) begin
+    if (target.symbol == 2'd3) begin
+      result = target;
+    end else if (target.rank >= last_rank) begin
       result.rank = 9'd0;
       result.symbol = target.symbol + 2'd1;
     end else begin
@@ -263,6 +286,13 @@ module drain_seq
   // the first word that needs it is at least five words away, so the lanes never wait for a read.
   target_t     cur_target_q;
   target_t     next_target_q;
+  target_t     after_next_q;               // successor of the next target
+  target_t     beyond_q;                   // successor of after_next_q
+  logic        cur_written_q;              // written flags of the previous cycle's four targets
+  logic        next_written_q;
+  logic        after_written_q;
+  logic        beyond_written_q;
+  logic        shifted_q;
   logic        cur_valid_q;
   logic        next_valid_q;
   logic        cur_pending_q;
@@ -272,7 +302,6 @@ module drain_seq
   logic        shift;
   target_t     cur_target;
   target_t     next_target;
-  target_t     after_next;
   logic        cur_valid;
   logic        next_valid;
   logic        cur_pending;
@@ -292,40 +321,87 @@ module drain_seq
   target_t     returned;
 
   assign shift = pop & finish_prb;
-  assign after_next = successor(next_target_q, prbs_q);
 
   assign cur_target = shift ? next_target_q : cur_target_q;
-  assign next_target = shift ? after_next : next_target_q;
+  assign next_target = shift ? after_next_q : next_target_q;
   assign cur_valid = shift ? next_valid_q : cur_valid_q;
   assign next_valid = ~shift & next_valid_q;
   assign cur_pending = shift ? next_pending_q : cur_pending_q;
   assign next_pending = ~shift & next_pending_q;
   assign cur_weight = shift ? next_weight_q : cur_weight_q;
-  assign cur_written = shift ? written(next_target_q) : written(cur_target_q);
-  assign next_written = shift ? written(after_next) : written(next_target_q);
 
+  // Written flags are registered from the stored progress and the write of the same cycle, so they
+  // count every write up to the previous cycle. A shift in the previous cycle moves them by one slot.
+  logic cur_stored;
+  logic next_stored;
+  logic after_stored;
+
+  assign cur_stored = shifted_q ? next_written_q : cur_written_q;
+  assign next_stored = shifted_q ? after_written_q : next_written_q;
+  assign after_stored = shifted_q ? beyond_written_q : after_written_q;
+  assign cur_written = shift ? next_stored : cur_stored;
+  assign next_written = shift ? after_stored : next_stored;
+
+  // The write and the returning read are compared with all three registered targets at once, and a
+  // shift only selects among the results.
+  target_t write_target;
+  logic    write_cur;
+  logic    write_next;
+  logic    write_after;
+  logic    write_beyond;
+  logic    return_cur;
+  logic    return_next;
+  logic    return_after;
+
+  assign write_target = {ww_rank, ww_symbol};
   assign returned = fetch_target_q[3];
-  assign cur_snoop = snoop & ({ww_rank, ww_symbol} == cur_target) & ~cur_valid;
-  assign next_snoop = snoop & ({ww_rank, ww_symbol} == next_target) & ~next_valid;
-  assign cur_return = fetch_q[3] & (returned == cur_target) & cur_pending;
-  assign next_return = fetch_q[3] & (returned == next_target) & next_pending;
+  assign write_cur = snoop & (write_target == cur_target_q);
+  assign write_next = snoop & (write_target == next_target_q);
+  assign write_after = snoop & (write_target == after_next_q);
+  assign write_beyond = snoop & (write_target == beyond_q);
+  assign return_cur = fetch_q[3] & (returned == cur_target_q);
+  assign return_next = fetch_q[3] & (returned == next_target_q);
+  assign return_after = fetch_q[3] & (returned == after_next_q);
+
+  assign cur_snoop = (shift ? write_next : write_cur) & ~cur_valid;
+  assign next_snoop = (shift ? write_after : write_next) & ~next_valid;
+  assign cur_return = (shift ? return_next : return_cur) & cur_pending;
+  assign next_return = (shift ? return_after : return_next) & next_pending;
+
   // A weight that the progress already counts as written is never written again, so a read and a
   // snoop of the same weight exclude each other and the read needs no term of the write port.
   assign fetch_cur = ~cur_valid & ~cur_pending & cur_written;
   assign fetch_next = ~fetch_cur & ~next_valid & ~next_pending & next_written & (next_target.symbol < symbols_q);
   assign fetch_target = fetch_cur ? cur_target : next_target;
 
+  // The second and third targets of an occasion, ranks 1 and 2 of symbol 0 or the first ranks of the
+  // next symbols when N is 1 or 2.
+  target_t [2:1] first_targets;
+
+  always_comb begin
+    first_targets[1] = {9'd1, 2'd0};
+    first_targets[2] = {9'd2, 2'd0};
+    if (occ_prbs == 9'd1) begin
+      first_targets[1] = {9'd0, 2'd1};
+      first_targets[2] = {9'd0, 2'd2};
+    end else if (occ_prbs == 9'd2) begin
+      first_targets[2] = {9'd0, 2'd1};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       cur_target_q <= '0;
       next_target_q <= '0;
+      after_next_q <= '0;
       cur_valid_q <= 1'b0;
       next_valid_q <= 1'b0;
       cur_pending_q <= 1'b0;
       next_pending_q <= 1'b0;
     end else if (setup_q) begin
       cur_target_q <= '0;
-      next_target_q <= successor('0, occ_prbs);
+      next_target_q <= first_targets[1];
+      after_next_q <= first_targets[2];
       cur_valid_q <= 1'b0;
       next_valid_q <= 1'b0;
       cur_pending_q <= 1'b0;
@@ -333,10 +409,34 @@ module drain_seq
     end else begin
       cur_target_q <= cur_target;
       next_target_q <= next_target;
+      if (shift) begin
+        after_next_q <= beyond_q;
+      end
       cur_valid_q <= cur_valid | cur_snoop | cur_return;
       next_valid_q <= next_valid | next_snoop | next_return;
       cur_pending_q <= (cur_pending & ~cur_return) | fetch_cur;
       next_pending_q <= (next_pending & ~next_return) | fetch_next;
+    end
+  end
+
+  // Shifts are at least four words apart, so the successor is formed a cycle ahead.
+  always_ff @(posedge clk) begin
+    beyond_q <= successor(after_next_q, last_rank_q);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart || setup_q) begin
+      cur_written_q <= 1'b0;
+      next_written_q <= 1'b0;
+      after_written_q <= 1'b0;
+      beyond_written_q <= 1'b0;
+      shifted_q <= 1'b0;
+    end else begin
+      cur_written_q <= stored(cur_target_q) | write_cur;
+      next_written_q <= stored(next_target_q) | write_next;
+      after_written_q <= stored(after_next_q) | write_after;
+      beyond_written_q <= stored(beyond_q) | write_beyond;
+      shifted_q <= shift;
     end
   end
 
@@ -356,15 +456,33 @@ module drain_seq
   end
 
   // WEIGHT READS
-  // Rank r of symbol l lies in bank r mod 4, row 66 l + r / 4.
-  logic [7:0] symbol_row;
+  // Rank r of symbol l lies in bank r mod 4, row 66 l + r / 4. The rows of all three targets are formed
+  // from registers, and the read only selects one of them.
+  function automatic logic [7:0] row_of(input target_t target);
+    logic [7:0] base;
+    case (target.symbol)
+      2'd1: base = 8'd66;
+      2'd2: base = 8'd132;
+      default: base = 8'd0;
+    endcase
+    return base + {1'b0, target.rank[8:2]};
+  endfunction
+
+  logic [7:0] cur_row;
+  logic [7:0] next_row;
+  logic [7:0] after_row;
+  logic [7:0] fetch_row;
+
+  assign cur_row = row_of(cur_target_q);
+  assign next_row = row_of(next_target_q);
+  assign after_row = row_of(after_next_q);
 
   always_comb begin
-    case (fetch_target.symbol)
-      2'd1: symbol_row = 8'd66;
-      2'd2: symbol_row = 8'd132;
-      default: symbol_row = 8'd0;
-    endcase
+    if (fetch_cur) begin
+      fetch_row = shift ? next_row : cur_row;
+    end else begin
+      fetch_row = shift ? after_row : next_row;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -380,7 +498,7 @@ module drain_seq
   always_ff @(posedge clk) begin
     if (fetch_cur || fetch_next) begin
       wl_bank <= fetch_target.rank[1:0];
-      wl_row <= symbol_row + {1'b0, fetch_target.rank[8:2]};
+      wl_row <= fetch_row;
       fetch_target_q[1] <= fetch_target;
     end
     fetch_target_q[2] <= fetch_target_q[1];
@@ -523,8 +641,13 @@ module drain_seq
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(cur_snoop && fetch_cur) && !(next_snoop && fetch_next));
+      assert (!progress_valid_q || wg_done <= {1'b0, progress_rank_q} + 10'd1);
+      assert (!shift || after_next_q == successor(next_target_q, last_rank_q));
+      assert (!shift || beyond_q == successor(after_next_q, last_rank_q));
       assert (!(flight_q[2] && count_q == 3'(QUEUE_DEPTH)));
       assert (!pop || end_q == end_now);
+      assert (!reading_q || read_last_q == (read_address_q == total_q - 12'd1));
+      assert (!rd_req || read_next == read_address_q + 12'd1);
       assert (!(beat && credits_q == 6'd0));
     end
   end

@@ -99,6 +99,7 @@ module intake
   logic        coreset_q;                  // current PRB is in the CORESET
   logic        half_q;                     // an even data RE waits for its pair
   logic [11:0] address_q;
+  logic [11:0] address_plus_q;             // address_q + 1, so that a write only selects
   logic        next_coreset_q;             // PRB after the current one is in the CORESET
   logic        last_prb_q;                 // current PRB is the carrier's last
 
@@ -127,6 +128,7 @@ module intake
   logic [1:0]  symbol;
   logic        half;
   logic [11:0] address;
+  logic [11:0] address_plus;
   logic        dmrs;
   logic        data;
   logic        last_subcarrier;
@@ -143,6 +145,7 @@ module intake
   assign symbol = start_occasion ? 2'd0 : (start_symbol ? symbol_q + 2'd1 : symbol_q);
   assign half = ~start_occasion & half_q;
   assign address = start_occasion ? 12'd0 : address_q;
+  assign address_plus = start_occasion ? 12'd1 : address_plus_q;
 
   assign dmrs = (subcarrier == 4'd1) | (subcarrier == 4'd5) | (subcarrier == 4'd9);
   assign data = take & ~dmrs & in_coreset;
@@ -164,6 +167,7 @@ module intake
       coreset_q <= 1'b0;
       half_q <= 1'b0;
       address_q <= 12'd0;
+      address_plus_q <= 12'd1;
     end else begin
       if (start_occasion) begin
         receiving_q <= 1'b1;
@@ -191,9 +195,11 @@ module intake
         end
       end
       if (write_word) begin
-        address_q <= address + 12'd1;
+        address_q <= address_plus;
+        address_plus_q <= address + 12'd2;
       end else begin
         address_q <= address;
+        address_plus_q <= address_plus;
       end
     end
   end

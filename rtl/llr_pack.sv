@@ -83,6 +83,8 @@ module llr_pack
   logic                    from_fifo;
   logic                    bypass;
   logic                    push;
+  logic [POINTER_BITS:0]   count_up;
+  logic [POINTER_BITS:0]   count_down;
 
   // The output register takes a beat when it is empty or its beat leaves, first from the FIFO, and
   // straight from the lanes when the FIFO is empty.
@@ -91,6 +93,8 @@ module llr_pack
   assign from_fifo = load & ~empty;
   assign bypass = load & empty & beat_valid;
   assign push = beat_valid & ~bypass;
+  assign count_up = count_q + 1'b1;
+  assign count_down = count_q - 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -104,12 +108,18 @@ module llr_pack
       if (from_fifo) begin
         head_q <= (head_q == POINTER_BITS'(DEPTH - 1)) ? '0 : head_q + 1'b1;
       end
-      count_q <= count_q + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(from_fifo);
+      if (push && !from_fifo) begin
+        count_q <= count_up;
+      end else if (from_fifo && !push) begin
+        count_q <= count_down;
+      end
     end
   end
 
+  // Every beat is written at the tail, and the tail moves only when the beat is not taken straight to
+  // the output, so llr_ready reaches the pointers alone.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (beat_valid) begin
       fifo_q[tail_q] <= beat;
     end
   end
