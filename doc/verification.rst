@@ -70,9 +70,10 @@ The opcode of a command is in [127:120].
    * - 0x03
      - RE
      - [31:0] ``re_data0``, [63:32] ``re_data1``, [64] ``re_sos``, [65]
-       ``re_first``, [66] mark, [71:68] ``re_exp0``, [75:72] ``re_exp1``.
-       Queued without blocking. The mark is set on the last RE of an
-       occasion's final symbol.
+       ``re_first``, [66] mark, [67] prompt, [71:68] ``re_exp0``, [75:72]
+       ``re_exp1``. Queued without blocking. The mark is set on the last RE
+       of an occasion's final symbol. The prompt bit is set on an RE that
+       must be taken in the cycle it is offered.
    * - 0x04
      - RE_WAIT
      - Blocks until every queued RE has been taken.
@@ -158,6 +159,8 @@ Runs
    * - ``+test=extremes``
      - Exponents 0 and 15 with the ports differing, inputs at full scale,
        LLR saturation, a negative LLR shift, a shift above 47 and zero input.
+       Phase steps of +0.2 and -0.35 turn a symbol, with FREQ written to
+       match, put theta(1) and theta(2) in all four quadrants of the phasor.
    * - ``+test=protocol``
      - Early ``re_sos``, ``re_first`` during RECEIVE, a late ``re_sos``, more
        symbols than configured, REs while nothing is armed, and the STATUS
@@ -174,6 +177,17 @@ Checks at the ports
   and so does an LLR byte of 0x80, which lies outside -127 to 127.
 * Once ``llr_valid`` is high and the beat is not taken, ``llr_valid`` and the
   beat stay unchanged until the transfer, except when ``rst_n`` is low.
+* An RE with the prompt bit must be taken at every edge at which it is
+  offered. The generator sets the bit where the interface notes leave
+  ``re_ready`` no choice: while an occasion is receiving and the current
+  symbol is not complete (at a symbol's end too, on a carrier of 27 PRBs or
+  more), and while no occasion is receiving and none is armed. The bit stays
+  clear where the command stream leaves the state open. That is every RE
+  still queued at a core reset, every RE queued after a reset until a
+  register access or an idle of at least 8 cycles, and, for an arm written
+  while REs are queued, every queued RE from the first that does not meet an
+  occasion receiving. After either event the REs queued behind stay clear
+  until the queue has drained.
 * In runs with ``llr_stall`` at 0, the first cycle with ``llr_valid`` high
   after a marked RE must come at most 62 cycles after that RE's transfer. We
   count clock edges from the transfer edge to the first edge that samples
@@ -255,3 +269,40 @@ Not checked here
   matter of structure. The bench only sees registered outputs.
 * Verilator has two states, so unknown values are not seen. The four-state
   run after reset and the scan shift simulation are separate scripts.
+
+Mutants without a test
+----------------------
+
+These survivors of the mutants check change nothing that a test at the ports
+can see, so we answer them with no test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - mutant
+     - what it changes
+     - why the ports do not show it
+   * - ``drain_seq``: lane clock enable stuck at 1
+     - the lanes are clocked while idle
+     - idle lanes only shift their cleared valid bits
+   * - ``wgt_mem``: enable of bank 3 stuck at 1
+     - the bank reads while idle
+     - the read gather takes only requested reads
+   * - ``ctrl_regs``: first stage of the PRB count's last-word flag inverted
+     - the armed set's PRB count is flagged ready about 9 cycles early
+     - the start also waits for the first symbol's scrambling sequence,
+       which takes at least 25 cycles after the arm, and the count is done
+       by then
+   * - ``intake``: odd half of the data word loaded in every cycle
+     - the unused half of a symbol's half-full last word
+     - that half never reaches an LLR
+   * - ``weight_gen``: last-weight condition stuck at 0
+     - the generator stays busy after its last weight until the next
+       occasion starts
+     - it only keeps its clock gate open and issues nothing more
+   * - ``llr_pack``: start condition of ``drain_first`` inverted
+     - STATUS.state turns from FINISH to DRAIN one cycle earlier, in the
+       cycle the first beat is offered
+     - a register read passes two synchronizers and cannot be aimed at
+       one core cycle

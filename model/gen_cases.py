@@ -15,6 +15,9 @@ SEED = 7128
 HOST_ACCESS_CYCLES = 40        # clk cycles of one four-phase access, rounded up
 ARM_LEAD_CYCLES = 400
 SETTLE_IDLE = 300              # above the model's settling time, with margin
+READY_AFTER_RESET = 8          # clk cycles after rst_n rises before re_ready is judged
+PROMPT_PRBS = 27               # from this carrier size up, no symbol waits for its sequence
+PROMPT_BIT = 67
 STATUS_CHECKED = 0xFFFFFFEF     # every bit but sequence ready
 STATUS_IN_DRAIN = 0xFF00FFE8    # state and count move with the drain
 
@@ -48,6 +51,11 @@ class CaseBuilder:
         self.write_count = 0
         self.res_since_llr_wait = 0
         self.beats_seen = 0
+        self.re_words = {}
+        self.receiving_before = {}
+        self.prompts = set()
+        self.reset_guard = True
+        self.unsure = False            # an arm or a reset met queued REs, until the queue drains
 
     def _emit(self, word):
         result = self.model.step(word)
@@ -61,9 +69,12 @@ class CaseBuilder:
     # REGISTER PORT
 
     def write(self, addr, data):
+        if addr == lm.CTRL and data & 1:
+            self._unsure_pending(arm=True)
         self._emit(lm.encode_reg_write(addr, data))
         self.cycles += HOST_ACCESS_CYCLES
         self.write_count += 1
+        self.reset_guard = False
 
     def program(self, registers):
         for addr in sorted(registers):
@@ -80,6 +91,7 @@ class CaseBuilder:
         self.words[-1] = lm.encode_reg_read(addr, result["value"], mask)
         self.cycles += HOST_ACCESS_CYCLES
         self.read_count += 1
+        self.reset_guard = False
         return result["value"]
 
     def read_status(self, mask=STATUS_CHECKED):
@@ -91,8 +103,39 @@ class CaseBuilder:
 
     # RE STREAM
 
+    # re_ready is certain to be high for the next RE while an occasion is
+    # receiving mid-symbol (at symbol ends too on a large carrier), and while
+    # nothing is receiving and nothing is armed.
+    def _ready_certain(self):
+        if self.unsure and not self.model.pending:
+            self.unsure = False
+        if self.reset_guard or self.unsure:
+            return False
+        block = self.model.late
+        occasion = block.receiving
+        if occasion is not None:
+            return occasion.count < occasion.symbol_length or occasion.config.prbs >= PROMPT_PRBS
+        return block.armed is None
+
+    # An arm or a core reset may land anywhere among the REs still queued, so
+    # neither they nor the REs queued behind them are judged. An arm changes
+    # nothing for REs that meet an occasion receiving, up to the first that
+    # does not.
+    def _unsure_pending(self, arm=False):
+        proof = arm
+        for index, _ in self.model.pending:
+            proof = proof and self.receiving_before[index]
+            if not proof:
+                self.prompts.discard(self.re_words[index])
+                self.unsure = True
+
     def send(self, items):
         for re, sos, first, exps in items:
+            prompt = self._ready_certain()
+            self.re_words[self.model.late.re_index] = len(self.words)
+            self.receiving_before[self.model.late.re_index] = self.model.late.receiving is not None
+            if prompt:
+                self.prompts.add(len(self.words))
             result = self._emit(lm.encode_re(re, sos, first, False, exps))
             if result["mark"]:
                 self.words[-1] |= 1 << 66
@@ -116,8 +159,12 @@ class CaseBuilder:
     def idle(self, cycles):
         self._emit(lm.encode_plain(lm.OP_IDLE, cycles))
         self.cycles += cycles
+        if cycles >= READY_AFTER_RESET:
+            self.reset_guard = False
 
     def core_reset(self, cycles=6):
+        self._unsure_pending()
+        self.reset_guard = True
         result = self._emit(lm.encode_plain(lm.OP_CORE_RESET, cycles, lm.NO_TAG))
         self.words[-1] = lm.encode_plain(lm.OP_CORE_RESET, cycles, result["drop"])
         self.cycles += cycles + 2
@@ -138,17 +185,21 @@ class CaseBuilder:
 
     # OUTPUT
 
+    def command_words(self):
+        return [word | (1 << PROMPT_BIT) if index in self.prompts else word
+                for index, word in enumerate(self.words)]
+
     def files(self):
-        commands = "".join("%032x\n" % word for word in self.words) + "f" * 32 + "\n"
+        commands = "".join("%032x\n" % word for word in self.command_words()) + "f" * 32 + "\n"
         beats = "".join("%016x\n" % beat for beat in self.model.late.beats) + "f" * 16 + "\n"
         occasions = self.model.late.next_tag
         about = [self.name, ""]
         about += self.description
         about += [
             "",
-            "%d commands, %d REs, %d register reads, %d register writes, %d LLR beats in %d occasions."
-            % (len(self.words), self.re_count, self.read_count, self.write_count, len(self.model.late.beats),
-               occasions),
+            "%d commands, %d REs (%d to be taken at once), %d register reads, %d register writes,"
+            % (len(self.words), self.re_count, len(self.prompts), self.read_count, self.write_count),
+            "%d LLR beats in %d occasions." % (len(self.model.late.beats), occasions),
             "About %d clk cycles with re_stall %d and llr_stall %d."
             % (round(self.cycles, -2), self.re_stall, self.llr_stall),
             "",
@@ -571,8 +622,29 @@ def case_extremes(b):
                   registers, occasion(b, registers, channel, [(15, 0), (0, 0), (0, 0)], 6000, 30.0, 0.0, 0.0,
                                       scaled=True)))
 
+    # Phase steps of a fifth of a turn and more, with FREQ written to match, put theta(1) and theta(2) in
+    # every quadrant of the phasor.
+    steps = []
+    registers = lm.config_registers(symbols=3, start=2, slot=4, nid=0x0505, prbs=36, crb_start=12,
+                                    coreset=random_coreset(rng, 36, 0.7))
+    steps.append(("phase steps of +0.2 turn a symbol, FREQ written as 0x3333, so theta(1) and theta(2) lie"
+                  " near 0.2 and 0.4 turn",
+                  registers, occasion(b, registers, channel, [(2, 3), (2, 2), (3, 2)], (12000, 24000), 25.0,
+                                      rng.random(), 0.2),
+                  0x3333))
+    registers = lm.config_registers(symbols=2, start=6, slot=4, nid=0x0606, prbs=36, crb_start=12,
+                                    coreset=random_coreset(rng, 36, 0.7))
+    steps.append(("2 symbols with phase steps of -0.35 turn, FREQ written as 0xA666, so theta(1) lies near"
+                  " 0.65 turn",
+                  registers, occasion(b, registers, channel, [(2, 2), (3, 2)], (12000, 24000), 25.0,
+                                      rng.random(), -0.35),
+                  0xA666))
+    plans = [plan + (None,) for plan in plans] + steps
+
     b.note("Arithmetic extremes, one occasion each:")
-    for text, registers, symbols in plans:
+    for text, registers, symbols, frequency in plans:
+        if frequency is not None:
+            b.write(lm.FREQ, frequency)
         b.program(registers)
         b.arm()
         b.idle(ARM_LEAD_CYCLES)

@@ -29,3 +29,26 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_port.request_q", "u_ctrl_regs.core_ack"]
+reason = "four-phase request and acknowledge of the register port, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_port.core_write", "u_host_port.core_addr", "u_host_port.core_wdata", "u_ctrl_regs.core_rdata"]
+reason = "held from the request until the acknowledge; the core samples them after its synchronized request rises, the host after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "host_rst_n"]
+modes = ["func"]
+reason = "reset pins, each through reset_sync in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "host_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that the pins control reset in test"

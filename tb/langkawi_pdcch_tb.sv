@@ -247,6 +247,7 @@ module langkawi_pdcch_tb;
   // RE DRIVER
 
   typedef struct packed {
+    logic prompt;
     logic mark;
     logic first;
     logic sos;
@@ -258,12 +259,15 @@ module langkawi_pdcch_tb;
 
   re_entry_t re_queue [$];
   logic re_mark = 1'b0;                            // offered RE closes an occasion
+  logic re_prompt = 1'b0;                          // offered RE must be taken at once
   int unsigned re_random = 32'h1;
 
   // While re_valid is low the data pins carry noise, so that nothing is read
   // without it. An offer may be withdrawn before it is taken, as the
   // interface allows.
   always @(posedge clk) begin
+    if (re_valid && re_prompt && !re_ready)
+      fail($sformatf("re_ready is low for an RE that must be taken at once, at cycle %0d", cycle));
     if (re_valid && re_ready) begin
       void'(re_queue.pop_front());
       last_re_cycle <= cycle;
@@ -278,9 +282,11 @@ module langkawi_pdcch_tb;
       re_exp0 <= re_queue[0].exp0;
       re_exp1 <= re_queue[0].exp1;
       re_mark <= re_queue[0].mark;
+      re_prompt <= re_queue[0].prompt;
     end else begin
       re_valid <= 1'b0;
       re_mark <= 1'b0;
+      re_prompt <= 1'b0;
       if (re_stall != 0) begin
         re_data0 <= next_random(re_random ^ 32'h5a5a_0001);
         re_data1 <= next_random(re_random ^ 32'h5a5a_0002);
@@ -652,8 +658,8 @@ module langkawi_pdcch_tb;
         end
 
         OP_RE:
-          re_queue.push_back('{mark: word[66], first: word[65], sos: word[64], exp1: word[75:72],
-                               exp0: word[71:68], data1: word[63:32], data0: word[31:0]});
+          re_queue.push_back('{prompt: word[67], mark: word[66], first: word[65], sos: word[64],
+                               exp1: word[75:72], exp0: word[71:68], data1: word[63:32], data0: word[31:0]});
 
         OP_RE_WAIT:
           while (re_queue.size() != 0)
