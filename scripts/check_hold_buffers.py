@@ -1,0 +1,72 @@
+import argparse
+import os
+import re
+import sys
+
+from openroad import Design, Tech
+
+LIMIT = 0.10
+
+# The resizer names every buffer of its hold repair hold<N>, in the clock tree step and after routing.
+HOLD_NAME = re.compile(r"^hold\d+$")
+PHYSICAL = ("BLOCK", "CORE_SPACER", "CORE_WELLTAP")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("odb", help="database after the clock tree, or the final one")
+    parser.add_argument("--damage", help="Tcl script that edits the database in this session first")
+    args = parser.parse_args()
+
+    for path in filter(None, (args.odb, args.damage)):
+        if not os.path.isfile(path):
+            print(f"FAIL hold buffers: {path} does not exist")
+            sys.exit(1)
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(args.odb)
+    if args.damage:
+        design.evalTclString(f"source {args.damage}")
+    block = design.getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    print(f"check_hold_buffers.py: {args.odb}, areas from the LEF views, no timing corner; hold buffers are "
+          "the instances named hold<N>, standard cells leave out macros, taps and fillers")
+
+    cells = 0.0
+    hold = 0.0
+    count = 0
+    masters = {}
+    tree = False
+    for instance in block.getInsts():
+        master = instance.getMaster()
+        if master.getType() in PHYSICAL:
+            continue
+        area = master.getWidth() * master.getHeight() / dbu / dbu
+        cells += area
+        name = instance.getName()
+        tree = tree or name.startswith("clkbuf_")
+        if HOLD_NAME.match(name):
+            hold += area
+            count += 1
+            masters[master.getName()] = masters.get(master.getName(), 0) + 1
+
+    if not tree:
+        print("FAIL hold buffers: the database has no clock tree, so hold repair has not run on it")
+        sys.exit(1)
+    others = [name for name in masters if not name.startswith(("BUF", "HB"))]
+    share = hold / cells
+    summary = ", ".join(f"{number} {name}" for name, number in sorted(masters.items(), key=lambda item: -item[1]))
+    print(f"hold buffers {count}, {hold:.1f} um2 of {cells:.1f} um2 of standard cells ({100 * share:.2f}%)")
+    if summary:
+        print(f"masters: {summary}")
+    if others:
+        print(f"FAIL hold buffers: hold repair instances that are not buffers: {', '.join(others)}")
+        sys.exit(1)
+    if share >= LIMIT:
+        print(f"FAIL hold buffers: {100 * share:.2f}% of standard-cell area, limit under {100 * LIMIT:.0f}%")
+        sys.exit(1)
+    print(f"PASS hold buffers: {100 * share:.2f}% of standard-cell area, under {100 * LIMIT:.0f}%")
+
+
+if __name__ == "__main__":
+    main()

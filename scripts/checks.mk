@@ -1,0 +1,92 @@
+# OWN CHECKS
+# Each check reads what the flow has left in its results and fails when that is missing. None of them
+# starts the flow.
+CHECKS_WORK ?= build/checks
+CHECK_CELLS = $(CHECKS_WORK)/cells
+CHECK_TREE_DB = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/4_cts.odb)
+CHECK_LATEST_DB = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/4_cts.odb) $(FLOW_RESULTS)/3_place.odb)
+CHECK_SPEF = $(if $(filter %/6_final.odb,$(CHECK_TREE_DB)),$(wildcard $(FLOW_RESULTS)/6_final.spef))
+
+CHECK_CLOCK = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl CLOCK_DB=$(CHECK_TREE_DB) CLOCK_SPEF=$(CHECK_SPEF) \
+	$(OPENROAD) -threads 8 -exit -no_splash scripts/check_clock.tcl
+CHECK_PYTHON = $(OPENROAD) -threads 1 -python -exit -no_splash
+
+.PHONY: checks checks-bad check-cell-models
+.PHONY: check-clock check-hold-buffers check-vt check-utilization check-fourstate check-scan
+.PHONY: check-clock-bad check-hold-buffers-bad check-vt-bad check-utilization-bad check-fourstate-bad check-scan-bad
+
+checks: check-clock check-hold-buffers check-vt check-utilization check-fourstate check-scan
+
+checks-bad: check-clock-bad check-hold-buffers-bad check-vt-bad check-utilization-bad check-fourstate-bad check-scan-bad
+
+check-cell-models:
+	scripts/cell_models.sh $(CHECK_CELLS)
+
+# TARGETS
+check-clock:
+	$(CHECK_CLOCK)
+
+check-hold-buffers:
+	$(CHECK_PYTHON) scripts/check_hold_buffers.py $(CHECK_TREE_DB)
+
+check-vt:
+	$(CHECK_PYTHON) scripts/check_vt.py $(CHECK_LATEST_DB)
+
+check-utilization:
+	$(CHECK_PYTHON) scripts/check_utilization.py $(FLOW_RESULTS)/2_floorplan.odb
+
+# The final netlist is run once the flow has written it.
+check-fourstate: check-cell-models
+	scripts/check_fourstate.sh $(FLOW_RESULTS)/1_2_yosys.v $(CHECK_CELLS) $(CHECKS_WORK)/fourstate/synth
+	if [ -f $(FLOW_RESULTS)/6_final.v ]; then \
+		scripts/check_fourstate.sh $(FLOW_RESULTS)/6_final.v $(CHECK_CELLS) $(CHECKS_WORK)/fourstate/final; \
+	else \
+		echo "NOTE fourstate: $(FLOW_RESULTS)/6_final.v is not built yet, so only the synthesized netlist ran"; \
+	fi
+
+check-scan: check-cell-models
+	$(CHECK_PYTHON) scripts/check_scan.py $(CHECK_LATEST_DB) $(FLOW_WORK)/scan_chains.json \
+		$(CHECK_CELLS) $(CHECKS_WORK)/scan
+
+# BAD CASES
+# Each check runs on a damaged copy of its input and must fail with the expected line.
+check-clock-bad:
+	mkdir -p $(CHECKS_WORK)
+	! CLOCK_DAMAGE=tests/cases/clock/sram_on_clock_pin.tcl $(CHECK_CLOCK) 2>&1 | tee $(CHECKS_WORK)/clock_bad.log
+	grep -q "^FAIL clock: clk skew" $(CHECKS_WORK)/clock_bad.log
+
+check-hold-buffers-bad:
+	mkdir -p $(CHECKS_WORK)
+	! $(CHECK_PYTHON) scripts/check_hold_buffers.py $(CHECK_TREE_DB) \
+		--damage tests/cases/hold_buffers/runaway_repair.tcl 2>&1 | tee $(CHECKS_WORK)/hold_buffers_bad.log
+	grep -q "^FAIL hold buffers: 12" $(CHECKS_WORK)/hold_buffers_bad.log
+
+check-vt-bad:
+	mkdir -p $(CHECKS_WORK)
+	! $(CHECK_PYTHON) scripts/check_vt.py $(CHECK_LATEST_DB) \
+		--damage tests/cases/vt/rvt_to_slvt.tcl 2>&1 | tee $(CHECKS_WORK)/vt_bad.log
+	grep -q "^FAIL vt: SLVT" $(CHECKS_WORK)/vt_bad.log
+
+check-utilization-bad:
+	mkdir -p $(CHECKS_WORK)
+	! $(CHECK_PYTHON) scripts/check_utilization.py $(FLOW_RESULTS)/2_floorplan.odb \
+		--damage tests/cases/utilization/macros_removed.tcl 2>&1 | tee $(CHECKS_WORK)/utilization_bad.log
+	grep -q "^FAIL utilization: utilization" $(CHECKS_WORK)/utilization_bad.log
+
+check-fourstate-bad: check-cell-models
+	mkdir -p $(CHECKS_WORK)/bad
+	sed -f tests/cases/fourstate/lane_gate_closed.sed $(FLOW_RESULTS)/1_2_yosys.v > $(CHECKS_WORK)/bad/lane_gate_closed.v
+	grep -qF ".ENA(1'b0)" $(CHECKS_WORK)/bad/lane_gate_closed.v
+	! scripts/check_fourstate.sh $(CHECKS_WORK)/bad/lane_gate_closed.v $(CHECK_CELLS) \
+		$(CHECKS_WORK)/bad/fourstate 2>&1 | tee $(CHECKS_WORK)/fourstate_bad.log
+	grep -q "^FOURSTATE unknown at .* llr_valid x" $(CHECKS_WORK)/fourstate_bad.log
+
+check-scan-bad: check-cell-models
+	mkdir -p $(CHECKS_WORK)/bad
+	$(PYTHON) tests/cases/scan/synchronizer_last.py $(FLOW_WORK)/scan_chains.json \
+		$(CHECKS_WORK)/bad/scan_chains_synchronizer_last.json
+	! $(CHECK_PYTHON) scripts/check_scan.py $(CHECK_LATEST_DB) $(CHECKS_WORK)/bad/scan_chains_synchronizer_last.json \
+		$(CHECK_CELLS) $(CHECKS_WORK)/bad/scan --damage tests/cases/scan/bypass_register.tcl \
+		2>&1 | tee $(CHECKS_WORK)/scan_bad.log
+	grep -q "^FAIL scan: chain 31 ends on the synchronizer first stage" $(CHECKS_WORK)/scan_bad.log
+	grep -q "^FAIL scan: chain .* arrives after" $(CHECKS_WORK)/scan_bad.log
