@@ -30,6 +30,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# PORT BUDGETS OUTSIDE THEIR MAIN MODE
+# The functional budgets are kept on the 10 ns shift clock, and the scan ports are timed on the core
+# clock in function at half its period, so that every port has a delay in every mode.
+[[timing.port]]
+name = "re_*"
+modes = ["shift"]
+input_ns = [0.0, 0.362]
+output_ns = [0.0, 0.362]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "llr_*"
+modes = ["shift"]
+input_ns = [0.0, 0.407]
+output_ns = [0.0, 0.407]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 1.63]
+output_ns = [0.0, 1.63]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.452]
+output_ns = [0.0, 0.452]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

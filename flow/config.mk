@@ -1,0 +1,82 @@
+# DESIGN
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+read_design = python3 -c 'import json, os, sys; root = os.path.dirname(sys.argv[1]); print(" ".join(os.path.join(root, f) for f in json.load(open(sys.argv[1]))[sys.argv[2]]))'
+
+export DESIGN_NAME = langkawi_pdcch
+export DESIGN_NICKNAME = langkawi_pdcch
+export PLATFORM = asap7
+export VERILOG_FILES := $(shell $(read_design) $(DESIGN_JSON) files)
+export VERILOG_INCLUDE_DIRS := $(shell $(read_design) $(DESIGN_JSON) inc)
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+export WORK_HOME ?= $(PROJECT_ROOT)/build/flow
+export NUM_CORES ?= 8
+
+# LIBRARIES AND CORNERS
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+# SYNTHESIS
+# Without the stock adder map and Yosys's own ABC pass, the ABC speed script maps the arithmetic for
+# delay. The area script is left off because it pushes the SLVT share past the specification's.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 904.2
+
+# CONSTRAINTS
+# Synthesis takes only the clock period, so the constraints first count at the floorplan. SDC_FILE is
+# gone by the clock tree stage, which reads the constraints again under FLOW_SDC.
+export SDC_FILE = $(PROJECT_ROOT)/flow/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+
+# FLOORPLAN
+export FLOORPLAN_PLAN = $(WORK_HOME)/floorplan.json
+export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_ASPECT = 1.6
+
+# Sizes are in um. The outline is derived on every run until RTL freeze, when its width and height
+# are written here. LANE_SHARE is the part of the width beside the macros that goes to the lanes.
+export CORE_WIDTH =
+export CORE_HEIGHT =
+export MACRO_CHANNEL = 14
+export CENTRAL_CHANNEL = 20
+export LANE_SHARE = 0.4
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/constraints_check.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = $(WORK_HOME)/scan_chains.json
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+
+# CLOCK TREE
+# An SLVT BUFx12f tree gives about 75 ps less insertion than the stock LVT BUFx24 one, and the
+# insertion cap binds.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl

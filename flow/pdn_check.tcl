@@ -1,0 +1,2 @@
+check_power_grid -net VDD
+check_power_grid -net VSS
