@@ -412,23 +412,23 @@ Data flow runs west to east: RE pins on the west edge, LLR pins on the east.
 
 ::
 
-  north: reg_ pins, host_clk, host_rst_n          host_port and ctrl_regs (north-west)
-  +--------------------------------------------------------------------+
-  | intake  | est | [MY ch R0][MY ch R0][MY ch R0][MY ch]   | wgt | lanes |
-  | gold    | x4  |---- central channel: write bus, read gather ---| x4  | llr   |
-  | dmrs    |     | [MX ch R180][MX ch R180][MX ch R180][MX ch]     |     | pack  |
-  | cordic  |     |                                              |     |       |
-  | loop    |     |                                              |     |       |
-  | wgen    |     |                                              |     |       |
-  +--------------------------------------------------------------------+
+  north: reg_ pins, host_clk, host_rst_n
+  +------------------------------------------------------------------------------+
+  | intake | est x2 | MY | ch | R0 MY | ch | R0 MY | ch | R0 MY | ch | wgt x2 | lane |
+  | gold   | R0     |    |    |       |    |       |    |       |    | MY     | llr  |
+  | dmrs   |--------- central channel: write bus, read gather, weights ----------| pack |
+  | cordic | est x2 | R180 | ch | MX R180 | ch | MX R180 | ch | MX R180 | ch | wgt x2 |  |
+  | loop   | MX     |      |    |         |    |         |    |         |    | R180   |  |
+  +------------------------------------------------------------------------------+
   west: re_ pins     south: clk (centre), rst_n, scan_, test_mode     east: llr_ pins
 
 * The 14 data macros form two rows of seven, flush with the north and south
   core edges, pins facing shared vertical channels at least 14 um wide. The
   south row is mirrored so that its read-data pins face the central channel.
-* The estimate macros stand in a column beside the estimator with pins facing
-  west, and the weight macros in a column beside the lanes with pins facing
-  east.
+* The estimate macros stand two high at the west end of each row, beside the
+  estimator, with pins facing west, and the weight macros two high at the east
+  end, beside the lane, with pins facing east. Each abuts the first or last
+  data macro of its row.
 * Every macro edge abuts a core edge or another macro, or lies at least 14 um
   from both, so that no short row is left without taps.
 * The core area comes from 52% utilization of the scan netlist's cells plus
