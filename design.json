@@ -14,7 +14,7 @@
     "rtl/gold_seq.sv",
     "rtl/dot_product.sv",
     "rtl/gauss_multiplier.sv",
-    "rtl/complex_multiplier.sv",
+    "rtl/late_counter.sv",
     "rtl/dmrs_est.sv",
     "rtl/est_mem.sv",
     "rtl/cordic_vec.sv",

@@ -230,10 +230,24 @@ The order of any other two requests does not change the outcome.
 Resets
 ------
 
-Each reset pin passes a two-flop synchronizer in its own domain, so a domain
-enters reset on the second rising edge of its clock after the pin falls and
-leaves it on the second rising edge after the pin rises. A reset pin must stay
-low for at least 4 cycles of its clock.
+Each reset pin passes a two-flop synchronizer in its own domain. The
+synchronizer's output resets the port registers (``re_ready``, ``llr_valid``,
+``llr_last`` and ``llr_half`` in the core, ``reg_ack`` on the host side), and
+one more register gives the reset of the rest of the domain, which therefore
+follows one cycle later. Rising edges of the domain's clock are counted from
+the pin's change, the first edge after it being edge 1:
+
+==============  =====================================  ==========================
+pin             port registers                         rest of the domain
+==============  =====================================  ==========================
+falls           low from edge 3                        enters reset on edge 3, at
+                                                       reset values from edge 4
+rises           released on edge 2, high at the         leaves reset on edge 3
+                earliest from edge 3
+==============  =====================================  ==========================
+
+A port is therefore low in every cycle in which the logic behind it is in
+reset. A reset pin must stay low for at least 4 cycles of its clock.
 
 ``rst_n`` (core)
    While the core is in reset, ``re_ready``, ``llr_valid``, ``llr_last`` and

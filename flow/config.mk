@@ -78,5 +78,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# GLOBAL ROUTE
+# Setup repair after global routing runs with the routed parasitics, and the slow corner leads.
+export SKIP_INCREMENTAL_REPAIR = 0
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+
+# DETAILED ROUTE
+export DETAILED_ROUTE_END_ITERATION = 64
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl

@@ -29,7 +29,7 @@ def read_vars(path):
 # ORFS names the stages of its variables, and the config's sections name them for ours and override
 # ORFS where they differ. The sections before synthesis serve every stage.
 SECTIONS = {"SYNTHESIS": "synth", "CONSTRAINTS": "floorplan", "FLOORPLAN": "floorplan", "PLACEMENT": "place", "CLOCK TREE": "cts",
-            "ROUTING": "route", "FINAL REPORT": "final"}
+            "GLOBAL ROUTE": "grt", "DETAILED ROUTE": "route", "FINAL REPORT": "final"}
 
 
 def config_stages(config):

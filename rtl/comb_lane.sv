@@ -17,7 +17,7 @@ module comb_lane (
   output logic [3:0]  out_tag
 );
 
-  localparam int STAGES = 7;
+  localparam int STAGES = 8;
 
   // The rounding shift by sh, and the left shift for sh < 0, both come from
   // t = floor(zc 2**(1 - sh)) and LLR = sat((t + 1) >> 1, 8). Shifts beyond
@@ -69,74 +69,63 @@ module comb_lane (
     tag <= {tag[STAGES-2:0], in_tag};
   end
 
-  // The alignments and the shift wait for the products.
-  logic [2:0][4:0] align0_held;
-  logic [2:0][4:0] align1_held;
-  logic [4:0]      align0;
-  logic [4:0]      align1;
-  logic [4:0][5:0] amount_held;
+  // INPUT REGISTERS
+  // The lane's inputs come straight from registers in the drain, and the
+  // lane registers them again before any arithmetic.
+  logic [31:0] y0;
+  logic [31:0] y1;
+  logic [31:0] w0;
+  logic [31:0] w1;
+  logic [4:0]  align0;
+  logic [4:0]  align1;
 
   always_ff @(posedge clk) begin
-    align0_held <= {align0_held[1:0], in_align0};
-    align1_held <= {align1_held[1:0], in_align1};
-    amount_held <= {amount_held[3:0], shift_amount(in_shift)};
+    y0 <= in_y0;
+    y1 <= in_y1;
+    w0 <= in_w0;
+    w1 <= in_w1;
+    align0 <= in_align0;
+    align1 <= in_align1;
   end
 
-  assign align0 = align0_held[2];
-  assign align1 = align1_held[2];
-
-  // PRODUCTS
-  logic signed [32:0] product0_i;
-  logic signed [32:0] product0_q;
-  logic signed [32:0] product1_i;
-  logic signed [32:0] product1_q;
-
-  gauss_multiplier u_port0 (
-    .clk       (clk),
-    .a_i       (in_w0[31:16]),
-    .a_q       (in_w0[15:0]),
-    .b_i       (in_y0[31:16]),
-    .b_q       (in_y0[15:0]),
-    .product_i (product0_i),
-    .product_q (product0_q)
-  );
-
-  gauss_multiplier u_port1 (
-    .clk       (clk),
-    .a_i       (in_w1[31:16]),
-    .a_q       (in_w1[15:0]),
-    .b_i       (in_y1[31:16]),
-    .b_q       (in_y1[15:0]),
-    .product_i (product1_i),
-    .product_q (product1_q)
-  );
-
-  logic signed [32:0] u0_i;
-  logic signed [32:0] u0_q;
-  logic signed [32:0] u1_i;
-  logic signed [32:0] u1_q;
+  // The shift waits for the products.
+  logic [5:0][5:0] amount_held;
 
   always_ff @(posedge clk) begin
-    u0_i <= product0_i;
-    u0_q <= product0_q;
-    u1_i <= product1_i;
-    u1_q <= product1_q;
+    amount_held <= {amount_held[4:0], shift_amount(in_shift)};
   end
 
-  // PORT ALIGNMENT AND SUM
+  // PRODUCTS AND PORT ALIGNMENT
   logic signed [32:0] aligned0_i;
   logic signed [32:0] aligned0_q;
   logic signed [32:0] aligned1_i;
   logic signed [32:0] aligned1_q;
+
+  gauss_multiplier u_port0 (
+    .clk       (clk),
+    .shift     (align0),
+    .a_i       (w0[31:16]),
+    .a_q       (w0[15:0]),
+    .b_i       (y0[31:16]),
+    .b_q       (y0[15:0]),
+    .product_i (aligned0_i),
+    .product_q (aligned0_q)
+  );
+
+  gauss_multiplier u_port1 (
+    .clk       (clk),
+    .shift     (align1),
+    .a_i       (w1[31:16]),
+    .a_q       (w1[15:0]),
+    .b_i       (y1[31:16]),
+    .b_q       (y1[15:0]),
+    .product_i (aligned1_i),
+    .product_q (aligned1_q)
+  );
+
+  // PORT SUM
   logic signed [33:0] sum_i;
   logic signed [33:0] sum_q;
-
-  always_ff @(posedge clk) begin
-    aligned0_i <= u0_i >>> align0;
-    aligned0_q <= u0_q >>> align0;
-    aligned1_i <= u1_i >>> align1;
-    aligned1_q <= u1_q >>> align1;
-  end
 
   always_ff @(posedge clk) begin
     sum_i <= 34'(aligned0_i) + 34'(aligned1_i);
@@ -148,8 +137,8 @@ module comb_lane (
   logic signed [9:0] scaled_q;
 
   always_ff @(posedge clk) begin
-    scaled_i <= scaled(sum_i, amount_held[4]);
-    scaled_q <= scaled(sum_q, amount_held[4]);
+    scaled_i <= scaled(sum_i, amount_held[5]);
+    scaled_q <= scaled(sum_q, amount_held[5]);
   end
 
   always_ff @(posedge clk) begin

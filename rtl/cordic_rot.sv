@@ -23,22 +23,57 @@ module cordic_rot (
   typedef struct packed {
     logic signed [15:0] x;
     logic signed [15:0] y;
-    logic signed [15:0] z;
   } vector_t;
 
-  function automatic vector_t rotate_step(input vector_t value, input int i);
+  // One iteration in a given direction, where down (z >= 0) turns by -A[i].
+  function automatic vector_t rotate_step(input vector_t value, input int i, input logic down);
     vector_t result;
-    if (!value.z[15]) begin
+    if (down) begin
       result.x = value.x - (value.y >>> i);
       result.y = value.y + (value.x >>> i);
-      result.z = value.z - $signed(ATAN[i]);
     end else begin
       result.x = value.x + (value.y >>> i);
       result.y = value.y - (value.x >>> i);
-      result.z = value.z + $signed(ATAN[i]);
     end
     return result;
   endfunction
+
+  // Change of the angle over iterations i to i + count - 1 in the directions
+  // given, first iteration in the highest bit.
+  function automatic logic signed [15:0] angle_change(input int i, input int count, input logic [2:0] downs);
+    logic signed [15:0] change;
+    change = 16'sd0;
+    for (int k = 0; k < count; k++) begin
+      if (downs[count-1-k]) begin
+        change = change - $signed(ATAN[i+k]);
+      end else begin
+        change = change + $signed(ATAN[i+k]);
+      end
+    end
+    return change;
+  endfunction
+
+  // Iterations 2 to 5 start from one of two constant vectors and take their
+  // directions from the angle alone, so their result is one of 32 constants.
+  // Index bit 4 picks the start vector and bits 3 to 0 are the directions of
+  // iterations 2 to 5.
+  typedef vector_t [31:0] early_table_t;
+
+  function automatic early_table_t early_table();
+    early_table_t result;
+    vector_t      value;
+    for (int index = 0; index < 32; index++) begin
+      value.x = index[4] ? 16'sd14923 : 16'sd14924;
+      value.y = index[4] ? 16'sd4975 : -16'sd4975;
+      for (int i = 2; i < 6; i++) begin
+        value = rotate_step(value, i, index[5-i]);
+      end
+      result[index] = value;
+    end
+    return result;
+  endfunction
+
+  localparam early_table_t EARLY = early_table();
 
   function automatic logic signed [15:0] clamp(input logic signed [15:0] value);
     if (value > 16'sd16384) begin
@@ -69,48 +104,109 @@ module cordic_rot (
   );
 
   logic [STAGES-1:0][1:0] index;
+  logic [STAGES-2:0][1:0] quadrant;
 
   always_ff @(posedge gated_clk) begin
     index <= {index[STAGES-2:0], in_index};
+    quadrant[STAGES-2:1] <= quadrant[STAGES-3:0];
   end
 
   // QUADRANT FOLD AND FIRST TWO ITERATIONS
   // With b = 8192 - theta, the quadrant is b[15:14] and the angle left after
   // iteration 0 is b[13:0] taken as signed. Iteration 0 sets y to +-9949 and
   // iteration 1 then gives one of two constant vectors.
-  logic [15:0] folded;
-  logic [1:0]  quadrant [STAGES-1];
-  vector_t     vector [STAGES-1];
+  logic [15:0]        folded;
+  logic [1:0]         start;             // b[13], which picks the start vector
+  logic signed [15:0] angle2;            // angle before iteration 2
 
   assign folded = 16'd8192 - in_theta;
 
   always_ff @(posedge gated_clk) begin
     quadrant[0] <= folded[15:14];
+    start[0] <= folded[13];
+    start[1] <= start[0];
     if (folded[13]) begin
-      vector[0].x <= 16'sd14923;
-      vector[0].y <= 16'sd4975;
-      vector[0].z <= 16'(signed'(folded[13:0])) + 16'sd4836;
+      angle2 <= 16'(signed'(folded[13:0])) + 16'sd4836;
     end else begin
-      vector[0].x <= 16'sd14924;
-      vector[0].y <= -16'sd4975;
-      vector[0].z <= 16'(signed'(folded[13:0])) - 16'sd4836;
+      angle2 <= 16'(signed'(folded[13:0])) - 16'sd4836;
     end
   end
 
-  // REMAINING ITERATIONS
-  for (genvar stage = 1; stage < STAGES - 1; stage++) begin : g_stage
-    always_ff @(posedge gated_clk) begin
-      vector[stage] <= rotate_step(rotate_step(vector[stage-1], 2 * stage), 2 * stage + 1);
-      quadrant[stage] <= quadrant[stage-1];
+  // DIRECTIONS
+  // The directions depend on the angle only. A stage finds three of them
+  // from one registered angle: the sums of the angle and every constant
+  // change are formed at once, and each direction found selects among the
+  // next sums, so the stage holds one adder and three selects.
+  logic [4:0][2:0]    down;              // directions of iterations 3 k + 2 to 3 k + 4
+  logic               down10;            // iteration 10, a stage later
+  logic signed [15:0] angle5;
+  logic signed [15:0] angle8;
+  logic signed [15:0] angle11;
+
+  function automatic logic [2:0] directions(input logic signed [15:0] angle, input int i);
+    logic [2:0]         result;
+    logic signed [15:0] first [2];
+    logic signed [15:0] second [4];
+    for (int a = 0; a < 2; a++) begin
+      first[a] = angle + angle_change(i, 1, 3'(a));
     end
+    for (int a = 0; a < 4; a++) begin
+      second[a] = angle + angle_change(i, 2, 3'(a));
+    end
+    result[2] = !angle[15];
+    result[1] = !first[result[2]][15];
+    result[0] = !second[{result[2], result[1]}][15];
+    return result;
+  endfunction
+
+  function automatic logic signed [15:0] angle_after(input logic signed [15:0] angle, input int i, input logic [2:0] downs);
+    logic signed [15:0] sums [8];
+    for (int a = 0; a < 8; a++) begin
+      sums[a] = angle + angle_change(i, 3, 3'(a));
+    end
+    return sums[downs];
+  endfunction
+
+  logic [2:0] next_down0;
+  logic [2:0] next_down1;
+  logic [2:0] next_down2;
+  logic [2:0] next_down3;
+
+  assign next_down0 = directions(angle2, 2);
+  assign next_down1 = directions(angle5, 5);
+  assign next_down2 = directions(angle8, 8);
+  assign next_down3 = directions(angle11, 11);
+
+  always_ff @(posedge gated_clk) begin
+    down[0] <= next_down0;
+    angle5 <= angle_after(angle2, 2, next_down0);
+    down[1] <= next_down1;
+    angle8 <= angle_after(angle5, 5, next_down1);
+    down[2] <= next_down2;
+    angle11 <= angle_after(angle8, 8, next_down2);
+    down[3] <= next_down3;
+    down[4] <= down[3];
+    down10 <= down[2][0];
+  end
+
+  // ITERATIONS
+  // vector[k] holds the result of iterations 2 to 2 k + 5.
+  vector_t vector [5];
+
+  always_ff @(posedge gated_clk) begin
+    vector[0] <= EARLY[{start[1], down[0], next_down1[2]}];
+    vector[1] <= rotate_step(rotate_step(vector[0], 6, down[1][1]), 7, down[1][0]);
+    vector[2] <= rotate_step(rotate_step(vector[1], 8, down[2][2]), 9, down[2][1]);
+    vector[3] <= rotate_step(rotate_step(vector[2], 10, down10), 11, down[3][2]);
+    vector[4] <= rotate_step(rotate_step(vector[3], 12, down[4][1]), 13, down[4][0]);
   end
 
   // QUADRANT AND CLAMP
   logic signed [15:0] last_x;
   logic signed [15:0] last_y;
 
-  assign last_x = vector[STAGES-2].x;
-  assign last_y = vector[STAGES-2].y;
+  assign last_x = vector[4].x;
+  assign last_y = vector[4].y;
 
   always_ff @(posedge gated_clk) begin
     case (quadrant[STAGES-2])

@@ -1,4 +1,4 @@
-// Residual angle by normalization and 14 CORDIC vectoring iterations, two a stage.
+// Residual angle by normalization and 14 CORDIC vectoring iterations, one or two a stage.
 module cordic_vec (
   input  logic        clk,
   input  logic        rst,
@@ -13,7 +13,8 @@ module cordic_vec (
   output logic [15:0] out_phi
 );
 
-  localparam int STAGES = 10;
+  localparam int STAGES = 12;
+  localparam int SINGLES = 4;            // iterations 0 to 3 take a stage each
 
   // Arctangents of 2**-i in 2**-16 turn.
   localparam logic [13:0][15:0] ATAN = {
@@ -135,14 +136,13 @@ module cordic_vec (
     folded_y <= normal_q[16:0] ^ {17{held_i[42]}};
   end
 
-  // FIRST TWO ITERATIONS
+  // FIRST ITERATION
   // With x' = X + c and y' = Y + c, iteration 0 needs X + Y + 2c, X - Y and
   // Y - X.
   logic               ahead;             // y' >= 0
   logic signed [16:0] folded_sum;
   logic signed [16:0] x_minus_y;
   logic signed [16:0] y_minus_x;
-  vector_t            first;
   vector_t            vector [STAGES-3];
 
   assign ahead = !folded_y[16] || (negative && (&folded_y));
@@ -150,20 +150,26 @@ module cordic_vec (
   assign x_minus_y = folded_x - folded_y;
   assign y_minus_x = folded_y - folded_x;
 
-  always_comb begin
-    first.x = ahead ? folded_sum : x_minus_y;
-    first.y = ahead ? y_minus_x : folded_sum;
-    first.z = (negative ? 16'd32768 : 16'd0) + (ahead ? ATAN[0] : -ATAN[0]);
-  end
-
   always_ff @(posedge gated_clk) begin
-    vector[0] <= vector_step(first, 1);
+    vector[0].x <= ahead ? folded_sum : x_minus_y;
+    vector[0].y <= ahead ? y_minus_x : folded_sum;
+    vector[0].z <= (negative ? 16'd32768 : 16'd0) + (ahead ? ATAN[0] : -ATAN[0]);
   end
 
   // REMAINING ITERATIONS
-  for (genvar stage = 1; stage < STAGES - 3; stage++) begin : g_stage
+  // The wide early iterations take a stage each, and the later ones, whose
+  // shifted operands are short, two a stage.
+  for (genvar stage = 1; stage < SINGLES; stage++) begin : g_single
     always_ff @(posedge gated_clk) begin
-      vector[stage] <= vector_step(vector_step(vector[stage-1], 2 * stage), 2 * stage + 1);
+      vector[stage] <= vector_step(vector[stage-1], stage);
+    end
+  end
+
+  for (genvar stage = SINGLES; stage < STAGES - 3; stage++) begin : g_pair
+    localparam int FIRST = 2 * stage - SINGLES;
+
+    always_ff @(posedge gated_clk) begin
+      vector[stage] <= vector_step(vector_step(vector[stage-1], FIRST), FIRST + 1);
     end
   end
 

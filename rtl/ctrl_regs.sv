@@ -53,7 +53,9 @@ module ctrl_regs
   output logic [15:0]         act_ki,
   output logic [5:0]          act_offset,
   output logic [MAX_PRBS-1:0] act_bitmap,
-  output logic [8:0]          act_prbs
+  output logic [8:0]          act_prbs,
+  output logic [1:0]          wg_symbols,              // weight generator's copy of act_symbols
+  output logic [8:0]          wg_prbs                  // weight generator's copy of act_prbs
 );
 
   localparam logic [7:0] ADDR_CTRL = 8'h00;
@@ -241,42 +243,38 @@ module ctrl_regs
   assign arm_prb0 = bitmap_a[0];
 
   // CORESET SIZE
-  // The PRBs of the armed bitmap below P are counted one 32-bit word a cycle after the arm, in three
-  // steps (mask, count each half word, add).
+  // The PRBs of the armed bitmap below P are counted one 32-bit word a cycle after the arm, in five
+  // steps (limit, mask, count each byte, add the bytes, accumulate).
   logic                   counting_q;
   logic [3:0]             count_word_q;
   logic                   counted_q;
   logic [BITMAP_BITS-1:0] count_bitmap;
-  logic [9:0]             count_limit;
+  logic [3:0]             limit_word_q;
+  logic [9:0]             limit_q;                 // PRBs of the carrier from the word's first bit on
   logic [31:0]            count_mask;
   logic [31:0]            masked_q;
-  logic [4:0]             low_ones_q;
-  logic [4:0]             high_ones_q;
-  logic [1:0]             count_step_q;            // masked word and its ones in flight
-  logic [1:0]             count_last_q;            // the word in that step is the last one
+  logic [3:0][3:0]        byte_ones_q;
+  logic [5:0]             word_ones_q;
+  logic [3:0]             count_step_q;            // limit, masked word, byte counts and word count in flight
+  logic [3:0]             count_last_q;            // the word in that step is the last one
 
-  function automatic logic [4:0] ones16(input logic [15:0] bits);
-    logic [7:0][1:0] pairs;
-    logic [3:0][2:0] quads;
-    logic [1:0][3:0] octets;
-    for (int i = 0; i < 8; i++) begin
+  function automatic logic [3:0] ones8(input logic [7:0] bits);
+    logic [3:0][1:0] pairs;
+    logic [1:0][2:0] quads;
+    for (int i = 0; i < 4; i++) begin
       pairs[i] = {1'b0, bits[2 * i]} + {1'b0, bits[2 * i + 1]};
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 2; i++) begin
       quads[i] = {1'b0, pairs[2 * i]} + {1'b0, pairs[2 * i + 1]};
     end
-    for (int i = 0; i < 2; i++) begin
-      octets[i] = {1'b0, quads[2 * i]} + {1'b0, quads[2 * i + 1]};
-    end
-    return {1'b0, octets[0]} + {1'b0, octets[1]};
+    return {1'b0, quads[0]} + {1'b0, quads[1]};
   endfunction
 
   assign count_bitmap = BITMAP_BITS'(bitmap_a);
-  assign count_limit = {1'b0, carrier_a} - {1'b0, count_word_q, 5'd0};
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      count_mask[i] = !count_limit[9] && (count_limit > 10'(i));
+      count_mask[i] = !limit_q[9] && (limit_q > 10'(i));
     end
   end
 
@@ -284,15 +282,15 @@ module ctrl_regs
     if (rst) begin
       counting_q <= 1'b0;
       count_word_q <= 4'd0;
-      count_step_q <= 2'd0;
-      count_last_q <= 2'd0;
+      count_step_q <= 4'd0;
+      count_last_q <= 4'd0;
       counted_q <= 1'b0;
       prbs_a <= 9'd0;
     end else if (arm_load) begin
       counting_q <= 1'b1;
       count_word_q <= 4'd0;
-      count_step_q <= 2'd0;
-      count_last_q <= 2'd0;
+      count_step_q <= 4'd0;
+      count_last_q <= 4'd0;
       counted_q <= 1'b0;
       prbs_a <= 9'd0;
     end else begin
@@ -300,21 +298,26 @@ module ctrl_regs
         count_word_q <= count_word_q + 4'd1;
         counting_q <= count_word_q != 4'(BITMAP_WORDS - 1);
       end
-      count_step_q <= {count_step_q[0], counting_q};
-      count_last_q <= {count_last_q[0], counting_q && count_word_q == 4'(BITMAP_WORDS - 1)};
-      if (count_step_q[1]) begin
-        prbs_a <= prbs_a + {4'd0, low_ones_q} + {4'd0, high_ones_q};
+      count_step_q <= {count_step_q[2:0], counting_q};
+      count_last_q <= {count_last_q[2:0], counting_q && count_word_q == 4'(BITMAP_WORDS - 1)};
+      if (count_step_q[3]) begin
+        prbs_a <= prbs_a + {3'd0, word_ones_q};
       end
-      if (count_last_q[1]) begin
+      if (count_last_q[3]) begin
         counted_q <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    masked_q <= count_bitmap[32 * count_word_q +: 32] & count_mask;
-    low_ones_q <= ones16(masked_q[15:0]);
-    high_ones_q <= ones16(masked_q[31:16]);
+    limit_word_q <= count_word_q;
+    limit_q <= {1'b0, carrier_a} - {1'b0, count_word_q, 5'd0};
+    masked_q <= count_bitmap[32 * limit_word_q +: 32] & count_mask;
+    for (int i = 0; i < 4; i++) begin
+      byte_ones_q[i] <= ones8(masked_q[8 * i +: 8]);
+    end
+    word_ones_q <= ({2'd0, byte_ones_q[0]} + {2'd0, byte_ones_q[1]})
+                   + ({2'd0, byte_ones_q[2]} + {2'd0, byte_ones_q[3]});
   end
 
   assign arm_counted = counted_q;
@@ -345,6 +348,16 @@ module ctrl_regs
       act_offset <= offset_a;
       act_bitmap <= bitmap_a;
       act_prbs <= prbs_a;
+    end
+  end
+
+  // The weight generator has its own copies, which can be placed beside it and keep its decode off the
+  // shared nets. They have no reset, because every occasion start loads them before the generator leaves
+  // its idle state, and that also keeps synthesis from merging them back into the active set.
+  always_ff @(posedge clk) begin
+    if (occ_start) begin
+      wg_symbols <= symbols_a;
+      wg_prbs <= prbs_a;
     end
   end
 

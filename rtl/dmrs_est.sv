@@ -2,6 +2,7 @@
 module dmrs_est (
   input  logic        clk,
   input  logic        rst,
+  input  logic        check_enable,   // assertions only
   input  logic        scan_en,
   input  logic        occ_start,
   input  logic        occ_abort,
@@ -40,31 +41,30 @@ module dmrs_est (
 
   // PIPELINE FLAGS
   // DMRS REs are at least 4 cycles apart and a PRB's three take 12, so one
-  // adder serves both ports in consecutive cycles, and one dot product unit
-  // forms the four real residual terms of a PRB in four cycles. A PRB runs
-  // through its stages before the next one ends. The end of a symbol follows
-  // its last PRB through a longer shift register. An abort clears what is in
-  // flight unless a symbol end is in flight or comes with it, because then
-  // everything in flight belongs to that complete symbol.
-  logic                  port0_valid;    // RE summed for port 0
-  logic                  port1_valid;    // RE summed for port 1
+  // dot product unit forms the four real residual terms of a PRB in four
+  // cycles. A PRB runs through its stages before the next one ends. The end
+  // of a symbol follows its last PRB through a longer shift register. An
+  // abort clears what is in flight unless a symbol end is in flight or comes
+  // with it, because then everything in flight belongs to that complete
+  // symbol.
+  logic                  re_valid;       // RE of both ports in the input registers
   logic [PRB_STAGES-1:0] prb_stage;      // stage k of a complete PRB
   logic [END_STAGES-1:0] end_stage;      // stage k of a symbol end
   logic                  keep;           // everything in flight precedes a symbol end
   logic [1:0]            in_slot;
+  logic                  prb_complete;
 
   assign keep = !occ_abort || sym_end || (|end_stage[END_STAGES-2:0]);
+  assign prb_complete = re_valid && (in_slot == 2'd2);
 
   always_ff @(posedge clk) begin
     if (rst || occ_start) begin
-      port0_valid <= 1'b0;
-      port1_valid <= 1'b0;
+      re_valid <= 1'b0;
       prb_stage <= '0;
       end_stage <= '0;
     end else begin
-      port0_valid <= dmrs_valid && keep;
-      port1_valid <= port0_valid && keep;
-      prb_stage <= {prb_stage[PRB_STAGES-2:0], port0_valid && (in_slot == 2'd2)} & {PRB_STAGES{keep}};
+      re_valid <= dmrs_valid && keep;
+      prb_stage <= {prb_stage[PRB_STAGES-2:0], prb_complete} & {PRB_STAGES{keep}};
       end_stage <= {end_stage[END_STAGES-2:0], sym_end};
     end
   end
@@ -134,75 +134,115 @@ module dmrs_est (
 
   assign e0_exp = (exponent0[0] > exponent1[0]) ? exponent0[0] : exponent1[0];
 
+  // ALIGNMENT
+  // Port q of symbol l is shifted right by gx - g(q), g(q) = e(l, q) +
+  // e(0, q). For l = 0 this is 2 (x0 - e(0, q)), the shift of the energy. The
+  // shifts of every symbol follow the exponent registers two cycles behind,
+  // long before the symbol's first PRB is complete.
+  logic [2:0][4:0] weight0;
+  logic [2:0][4:0] weight1;
+  logic [2:0][4:0] symbol_align0;
+  logic [2:0][4:0] symbol_align1;
+
+  for (genvar l = 0; l < 3; l++) begin : g_align
+    logic [4:0] weight_max;
+
+    assign weight_max = (weight0[l] > weight1[l]) ? weight0[l] : weight1[l];
+
+    always_ff @(posedge clk) begin
+      weight0[l] <= 5'(exponent0[l]) + 5'(exponent0[0]);
+      weight1[l] <= 5'(exponent1[l]) + 5'(exponent1[0]);
+      symbol_align0[l] <= weight_max - weight0[l];
+      symbol_align1[l] <= weight_max - weight1[l];
+    end
+  end
+
   // INPUT REGISTERS
-  logic signed [15:0] y0_i;
-  logic signed [15:0] y0_q;
-  logic signed [15:0] y1_i;
-  logic signed [15:0] y1_q;
-  logic               in_a;
-  logic               in_b;
+  // Multiplying by sqrt(2) conj(r) only changes signs, dI = sa yI + sb yQ and
+  // dQ = sa yQ - sb yI, and a negation is the complement plus one. The
+  // complements are taken here and the carries added in the PRB sum.
+  logic signed [15:0] first0_i;          // sa yI of port 0
+  logic signed [15:0] second0_i;         // sb yQ
+  logic signed [15:0] first0_q;          // sa yQ
+  logic signed [15:0] second0_q;         // -sb yI
+  logic signed [15:0] first1_i;
+  logic signed [15:0] second1_i;
+  logic signed [15:0] first1_q;
+  logic signed [15:0] second1_q;
+  logic [1:0]         carry_i;
+  logic [1:0]         carry_q;
   logic [8:0]         in_rank;
   logic [1:0]         in_symbol;
+  logic [15:0]        sign_a;
+  logic [15:0]        sign_b;
+
+  assign sign_a = {16{dmrs_a}};
+  assign sign_b = {16{dmrs_b}};
+
+  // The descrambled values are used only in the cycle after they are taken,
+  // so they need no enable.
+  always_ff @(posedge gated_clk) begin
+    first0_i <= dmrs_y0[31:16] ^ sign_a;
+    second0_i <= dmrs_y0[15:0] ^ sign_b;
+    first0_q <= dmrs_y0[15:0] ^ sign_a;
+    second0_q <= dmrs_y0[31:16] ^ ~sign_b;
+    first1_i <= dmrs_y1[31:16] ^ sign_a;
+    second1_i <= dmrs_y1[15:0] ^ sign_b;
+    first1_q <= dmrs_y1[15:0] ^ sign_a;
+    second1_q <= dmrs_y1[31:16] ^ ~sign_b;
+    carry_i <= 2'(dmrs_a) + 2'(dmrs_b);
+    carry_q <= 2'(dmrs_a) + 2'(!dmrs_b);
+  end
 
   always_ff @(posedge gated_clk) begin
     if (dmrs_valid) begin
-      y0_i <= dmrs_y0[31:16];
-      y0_q <= dmrs_y0[15:0];
-      y1_i <= dmrs_y1[31:16];
-      y1_q <= dmrs_y1[15:0];
-      in_a <= dmrs_a;
-      in_b <= dmrs_b;
       in_slot <= dmrs_slot;
       in_rank <= dmrs_rank;
       in_symbol <= symbol;
     end
   end
 
-  // DESCRAMBLING AND PRB SUM
-  // Multiplying by sqrt(2) conj(r) only changes signs, dI = sa yI + sb yQ and
-  // dQ = sa yQ - sb yI, and a negation is the complement plus one.
+  // PRB SUM
+  // Each port has its own adders. A PRB's sum starts at 2, the rounding bias
+  // of the estimate, so no adder follows the last RE's sum.
   logic signed [18:0] sum0_i;
   logic signed [18:0] sum0_q;
   logic signed [18:0] sum1_i;
   logic signed [18:0] sum1_q;
-  logic signed [18:0] base_i;
-  logic signed [18:0] base_q;
-  logic signed [18:0] re_i;
-  logic signed [18:0] re_q;
-  logic signed [18:0] sign_a;
-  logic signed [18:0] sign_b;
-  logic signed [18:0] carry_i;
-  logic signed [18:0] carry_q;
-  logic signed [18:0] next_i;
-  logic signed [18:0] next_q;
+  logic signed [18:0] base0_i;
+  logic signed [18:0] base0_q;
+  logic signed [18:0] base1_i;
+  logic signed [18:0] base1_q;
+  logic signed [18:0] next0_i;
+  logic signed [18:0] next0_q;
+  logic signed [18:0] next1_i;
+  logic signed [18:0] next1_q;
+  logic               first_re;
 
-  assign sign_a = {19{in_a}};
-  assign sign_b = {19{in_b}};
-  assign carry_i = 19'(in_a) + 19'(in_b);
-  assign carry_q = 19'(in_a) + 19'(!in_b);
-  assign re_i = port1_valid ? 19'(y1_i) : 19'(y0_i);
-  assign re_q = port1_valid ? 19'(y1_q) : 19'(y0_q);
-  assign base_i = (in_slot == 2'd0) ? 19'sd0 : (port1_valid ? sum1_i : sum0_i);
-  assign base_q = (in_slot == 2'd0) ? 19'sd0 : (port1_valid ? sum1_q : sum0_q);
-  assign next_i = base_i + (re_i ^ sign_a) + (re_q ^ sign_b) + carry_i;
-  assign next_q = base_q + (re_q ^ sign_a) + (re_i ^ ~sign_b) + carry_q;
+  assign first_re = (in_slot == 2'd0);
+  assign base0_i = first_re ? 19'sd2 : sum0_i;
+  assign base0_q = first_re ? 19'sd2 : sum0_q;
+  assign base1_i = first_re ? 19'sd2 : sum1_i;
+  assign base1_q = first_re ? 19'sd2 : sum1_q;
+  assign next0_i = base0_i + 19'(first0_i) + 19'(second0_i) + 19'(carry_i);
+  assign next0_q = base0_q + 19'(first0_q) + 19'(second0_q) + 19'(carry_q);
+  assign next1_i = base1_i + 19'(first1_i) + 19'(second1_i) + 19'(carry_i);
+  assign next1_q = base1_q + 19'(first1_q) + 19'(second1_q) + 19'(carry_q);
 
   always_ff @(posedge gated_clk) begin
-    if (port0_valid) begin
-      sum0_i <= next_i;
-      sum0_q <= next_q;
-    end
-    if (port1_valid) begin
-      sum1_i <= next_i;
-      sum1_q <= next_q;
+    if (re_valid) begin
+      sum0_i <= next0_i;
+      sum0_q <= next0_q;
+      sum1_i <= next1_i;
+      sum1_q <= next1_q;
     end
   end
 
   // ESTIMATE
-  // h = sat(rnd(sum, 2), 16), port 0 in PRB stage 0 and port 1 in stage 1.
-  function automatic logic signed [15:0] round_estimate(input logic signed [18:0] sum);
-    logic signed [16:0] rounded;
-    rounded = 17'((sum + 19'sd2) >>> 2);
+  // h = sat(rnd(sum, 2), 16), taken from the biased sum of the last RE. The
+  // sum is registered before the saturation, which comes in PRB stage 0, and
+  // is used only then.
+  function automatic logic signed [15:0] saturate(input logic signed [16:0] rounded);
     if (rounded > 17'sd32767) begin
       return 16'sd32767;
     end else if (rounded < -17'sd32767) begin
@@ -211,47 +251,88 @@ module dmrs_est (
     return 16'(rounded);
   endfunction
 
+  logic signed [16:0] rounded0_i;
+  logic signed [16:0] rounded0_q;
+  logic signed [16:0] rounded1_i;
+  logic signed [16:0] rounded1_q;
+  logic signed [15:0] saturated0_i;
+  logic signed [15:0] saturated0_q;
+  logic signed [15:0] saturated1_i;
+  logic signed [15:0] saturated1_q;
   logic signed [15:0] estimate0_i;
   logic signed [15:0] estimate0_q;
   logic signed [15:0] estimate1_i;
   logic signed [15:0] estimate1_q;
-  logic signed [15:0] rounded_i;
-  logic signed [15:0] rounded_q;
-  logic [8:0]         prb_rank;
   logic [1:0]         prb_symbol;
+  logic [4:0]         align0;
+  logic [4:0]         align1;
 
-  assign rounded_i = round_estimate(prb_stage[1] ? sum1_i : sum0_i);
-  assign rounded_q = round_estimate(prb_stage[1] ? sum1_q : sum0_q);
+  always_ff @(posedge gated_clk) begin
+    rounded0_i <= next0_i[18:2];
+    rounded0_q <= next0_q[18:2];
+    rounded1_i <= next1_i[18:2];
+    rounded1_q <= next1_q[18:2];
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (prb_complete) begin
+      prb_symbol <= in_symbol;
+      align0 <= symbol_align0[in_symbol];
+      align1 <= symbol_align1[in_symbol];
+    end
+  end
+
+  assign saturated0_i = saturate(rounded0_i);
+  assign saturated0_q = saturate(rounded0_q);
+  assign saturated1_i = saturate(rounded1_i);
+  assign saturated1_q = saturate(rounded1_q);
 
   always_ff @(posedge gated_clk) begin
     if (prb_stage[0]) begin
-      estimate0_i <= rounded_i;
-      estimate0_q <= rounded_q;
-      prb_rank <= in_rank;
-      prb_symbol <= in_symbol;
-    end
-    if (prb_stage[1]) begin
-      estimate1_i <= rounded_i;
-      estimate1_q <= rounded_q;
+      estimate0_i <= saturated0_i;
+      estimate0_q <= saturated0_q;
+      estimate1_i <= saturated1_i;
+      estimate1_q <= saturated1_q;
     end
   end
 
   // ESTIMATE STORE PORT
-  // The symbol 0 estimate of a PRB is read at its first DMRS RE and arrives
-  // long before the PRB's last one. The estimate is written in PRB stage 2,
-  // which never meets the next PRB's read.
+  // The port registers its requests, so the store sees flops only. The
+  // symbol 0 estimate of a PRB is read at its first DMRS RE and arrives long
+  // before the PRB's last one. The estimate is written in PRB stage 1, at
+  // least two cycles before the next PRB's read.
+  logic       read_next;
+  logic       write_next;
+  logic [7:0] write_row;
   logic       reference_read;
-  logic       estimate_write;
   logic [2:0] read_wait;
 
-  assign reference_read = port0_valid && (in_slot == 2'd0) && (in_symbol != 2'd0);
-  assign estimate_write = prb_stage[2];
+  assign read_next = dmrs_valid && keep && (dmrs_slot == 2'd0) && (symbol != 2'd0);
+  assign write_next = prb_stage[0] && keep;
+  assign write_row = 8'(in_rank[8:2]) + 8'd66 * 8'(in_symbol);
 
-  assign ea_req = reference_read | estimate_write;
-  assign ea_write = estimate_write;
-  assign ea_bank = estimate_write ? prb_rank[1:0] : in_rank[1:0];
-  assign ea_row = estimate_write ? (8'(prb_rank[8:2]) + 8'd66 * 8'(prb_symbol)) : 8'(in_rank[8:2]);
+  always_ff @(posedge clk) begin
+    if (rst || occ_start) begin
+      ea_req <= 1'b0;
+      ea_write <= 1'b0;
+    end else begin
+      ea_req <= read_next || write_next;
+      ea_write <= write_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_next) begin
+      ea_bank <= in_rank[1:0];
+      ea_row <= write_row;
+    end else begin
+      ea_bank <= dmrs_rank[1:0];
+      ea_row <= 8'(dmrs_rank[8:2]);
+    end
+  end
+
   assign ea_wdata = {estimate1_i, estimate1_q, estimate0_i, estimate0_q};
+  assign reference_read = ea_req && !ea_write;
 
   always_ff @(posedge clk) begin
     if (rst || occ_start || occ_abort) begin
@@ -276,74 +357,62 @@ module dmrs_est (
   end
 
   // RESIDUAL TERMS
-  // t = h conj(h0) in PRB stages 1 to 4: port 0 real and imaginary, then port
-  // 1. Symbol 0 takes the estimate as its own reference, which gives the
-  // energy in the real part through the same path.
-  logic               term_step;
-  logic               term_port;
-  logic               term_imaginary;
-  logic signed [15:0] factor_i;
-  logic signed [15:0] factor_q;
+  // t = h conj(h0) >> (gx - g(q)), one real term a cycle from PRB stage 1:
+  // port 0 real and imaginary, then port 1. The real part is hI h0I + hQ h0Q
+  // and the imaginary part hQ h0I - hI h0Q. The operands of term k are
+  // registered in stage k, so the multipliers see flops only, and the dot
+  // product runs freely because only the stages of a term are read. A symbol
+  // 0 PRB is its own reference, which gives the energy in the real part.
+  logic signed [15:0] factor1;
+  logic signed [15:0] factor2;
   logic signed [15:0] reference_i;
   logic signed [15:0] reference_q;
+  logic               term_subtract;
+  logic [4:0]         term_shift;
+  logic               own_reference;
   logic signed [32:0] term;
 
-  assign term_step = |prb_stage[4:1];
-  assign term_port = prb_stage[3] | prb_stage[4];
-  assign term_imaginary = prb_stage[2] | prb_stage[4];
-  assign factor_i = term_port ? estimate1_i : estimate0_i;
-  assign factor_q = term_port ? estimate1_q : estimate0_q;
-  assign reference_i = (prb_symbol == 2'd0) ? factor_i : (term_port ? reference1_i : reference0_i);
-  assign reference_q = (prb_symbol == 2'd0) ? factor_q : (term_port ? reference1_q : reference0_q);
+  assign own_reference = (prb_symbol == 2'd0);
 
-  // Real part hI h0I + hQ h0Q, imaginary part hQ h0I - hI h0Q.
+  always_ff @(posedge gated_clk) begin
+    if (prb_stage[0]) begin
+      factor1 <= saturated0_i;
+      factor2 <= saturated0_q;
+      reference_i <= own_reference ? saturated0_i : reference0_i;
+      reference_q <= own_reference ? saturated0_q : reference0_q;
+      term_shift <= align0;
+    end else if (prb_stage[2]) begin
+      factor1 <= estimate1_i;
+      factor2 <= estimate1_q;
+      reference_i <= own_reference ? estimate1_i : reference1_i;
+      reference_q <= own_reference ? estimate1_q : reference1_q;
+      term_shift <= align1;
+    end else begin
+      factor1 <= factor2;
+      factor2 <= factor1;
+    end
+    term_subtract <= prb_stage[1] || prb_stage[3];
+  end
+
   dot_product u_term (
     .clk      (gated_clk),
-    .enable   (term_step),
-    .subtract (term_imaginary),
-    .round    (1'b0),
-    .a1       (term_imaginary ? factor_q : factor_i),
+    .enable   (1'b1),
+    .subtract (term_subtract),
+    .bias     (33'sd0),
+    .shift    (term_shift),
+    .a1       (factor1),
     .b1       (reference_i),
-    .a2       (term_imaginary ? factor_i : factor_q),
+    .a2       (factor2),
     .b2       (reference_q),
     .result   (term)
   );
 
-  // ALIGNMENT
-  // Port q is shifted right by gx - g(q), g(q) = e(l, q) + e(0, q). For l = 0
-  // this is 2 (x0 - e(0, q)), the shift of the energy.
-  logic [4:0]         weight0;
-  logic [4:0]         weight1;
-  logic [4:0]         weight_max;
-  logic signed [31:0] term_held;
-  logic [4:0]         align;
-  logic signed [31:0] shifted;
-
-  assign weight0 = 5'(exponent0[prb_symbol]) + 5'(exponent0[0]);
-  assign weight1 = 5'(exponent1[prb_symbol]) + 5'(exponent1[0]);
-  assign weight_max = (weight0 > weight1) ? weight0 : weight1;
-
-  always_ff @(posedge gated_clk) begin
-    if (|prb_stage[5:2]) begin
-      term_held <= 32'(term);
-      align <= weight_max - ((prb_stage[4] | prb_stage[5]) ? weight1 : weight0);
-    end
-    if (|prb_stage[6:3]) begin
-      shifted <= term_held >>> align;
-    end
-  end
-
   // RESIDUAL SUM
+  // Real terms go to the I sum in stages 4 and 6, imaginary terms to the Q
+  // sum in stages 5 and 7.
   logic signed [42:0] residual_i;
   logic signed [42:0] residual_q;
-  logic signed [42:0] residual_base;
   logic               residual_clear;    // no PRB summed since the last symbol end
-  logic               sum_imaginary;
-  logic               sum_port0;
-
-  assign sum_imaginary = prb_stage[5] | prb_stage[7];
-  assign sum_port0 = prb_stage[4] | prb_stage[5];
-  assign residual_base = (residual_clear && sum_port0) ? 43'sd0 : (sum_imaginary ? residual_q : residual_i);
 
   // A symbol's first PRB restarts both sums with its port 0 terms.
   always_ff @(posedge clk) begin
@@ -356,10 +425,10 @@ module dmrs_est (
 
   always_ff @(posedge gated_clk) begin
     if (prb_stage[4] || prb_stage[6]) begin
-      residual_i <= residual_base + 43'(shifted);
+      residual_i <= (residual_clear ? 43'sd0 : residual_i) + 43'(term);
     end
     if (prb_stage[5] || prb_stage[7]) begin
-      residual_q <= residual_base + 43'(shifted);
+      residual_q <= (residual_clear ? 43'sd0 : residual_q) + 43'(term);
     end
   end
 
@@ -385,10 +454,10 @@ module dmrs_est (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (check_enable) begin
       assert (!(dmrs_valid && sym_end));
       assert (!dmrs_valid || (dmrs_slot == expected_slot));
-      assert (!(reference_read && estimate_write));
+      assert (!(read_next && write_next));
       assert (!(prb_stage[0] && (|prb_stage[PRB_STAGES-1:1])));
     end
   end

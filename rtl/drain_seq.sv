@@ -7,6 +7,7 @@ module drain_seq
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   check_enable,
   input  logic                   occ_start,
   input  logic                   occ_abort,
   input  logic [1:0]             occ_symbols,
@@ -113,9 +114,10 @@ module drain_seq
   logic [1:0]                    head_q;
   logic [1:0]                    tail_q;
   logic [2:0]                    count_q;
+  logic                          head_ready_q;     // count_q is not zero
   logic [2:0]                    reserved_q;       // entries queued or on their way
+  logic [2:0]                    count_next;
   logic                          pop;
-  logic                          head_ready;
   logic [127:0]                  head_word;
 
   assign rd_req = reading_q & ((reserved_q != 3'(QUEUE_DEPTH)) | pop);
@@ -131,8 +133,8 @@ module drain_seq
     end
   end
   assign rd_address = read_address_q;
-  assign head_ready = count_q != 3'd0;
   assign head_word = queue_q[head_q];
+  assign count_next = count_q + {2'd0, flight_q[2]} - {2'd0, pop};
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
@@ -142,6 +144,7 @@ module drain_seq
       head_q <= 2'd0;
       tail_q <= 2'd0;
       count_q <= 3'd0;
+      head_ready_q <= 1'b0;
       reserved_q <= 3'd0;
     end else begin
       if (rx_done && total_q != 12'd0) begin
@@ -159,7 +162,8 @@ module drain_seq
       if (pop) begin
         head_q <= head_q + 2'd1;
       end
-      count_q <= count_q + {2'd0, flight_q[2]} - {2'd0, pop};
+      count_q <= count_next;
+      head_ready_q <= count_next != 3'd0;
       reserved_q <= reserved_q + {2'd0, rd_req} - {2'd0, pop};
     end
   end
@@ -185,15 +189,25 @@ module drain_seq
   logic        word_first_q;
   logic        end_q;                      // the word is its symbol's last
   logic        final_q;                    // the word belongs to the final symbol
-  logic        half;
+  logic        half_q;                     // the word holds only its even RE
+  logic        straddle_q;                 // the odd RE lies in the next PRB
+  logic        finish_q;                   // the word holds its PRB's last RE
   logic        last_word;
-  logic        straddle;
-  logic        finish_prb;
+  logic [3:0]  position_next;
 
-  assign half = end_q & odd_prbs_q;
   assign last_word = end_q & final_q;
-  assign straddle = (word_position_q == 4'd8) & ~half;
-  assign finish_prb = word_position_q >= 4'd7;
+
+  always_comb begin
+    if (!pop) begin
+      position_next = word_position_q;
+    end else if (end_q) begin
+      position_next = 4'd0;
+    end else if (word_position_q >= 4'd7) begin
+      position_next = word_position_q - 4'd7;
+    end else begin
+      position_next = word_position_q + 4'd2;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
@@ -201,15 +215,16 @@ module drain_seq
       word_index_q <= 11'd0;
       word_position_q <= 4'd0;
       word_first_q <= 1'b1;
-    end else if (pop) begin
-      word_first_q <= 1'b0;
-      if (end_q) begin
-        word_symbol_q <= word_symbol_q + 2'd1;
-        word_index_q <= 11'd0;
-        word_position_q <= 4'd0;
-      end else begin
-        word_index_q <= word_index_q + 11'd1;
-        word_position_q <= (word_position_q >= 4'd7) ? word_position_q - 4'd7 : word_position_q + 4'd2;
+    end else begin
+      word_position_q <= position_next;
+      if (pop) begin
+        word_first_q <= 1'b0;
+        if (end_q) begin
+          word_symbol_q <= word_symbol_q + 2'd1;
+          word_index_q <= 11'd0;
+        end else begin
+          word_index_q <= word_index_q + 11'd1;
+        end
       end
     end
   end
@@ -225,14 +240,59 @@ module drain_seq
   assign final_now = word_symbol_q == symbols_q - 2'd1;
   assign final_after_pop = end_q ? (word_symbol_q + 2'd2 == symbols_q) : final_now;
 
+  logic end_next;
+  logic half_next;
+  logic odd_next;
+
+  assign end_next = pop ? end_after_pop : end_now;
+  assign odd_next = setup_q ? occ_prbs[0] : odd_prbs_q;
+  assign half_next = end_next & odd_next;
+
   always_ff @(posedge clk) begin
-    if (pop) begin
-      end_q <= end_after_pop;
-      final_q <= final_after_pop;
+    end_q <= end_next;
+    final_q <= pop ? final_after_pop : final_now;
+  end
+
+  // The word's flags are registered with its position, so that a lane start passes only one gate from
+  // them.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      half_q <= 1'b0;
     end else begin
-      end_q <= end_now;
-      final_q <= final_now;
+      half_q <= half_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      straddle_q <= 1'b0;
+      finish_q <= 1'b0;
+    end else begin
+      straddle_q <= (position_next == 4'd8) & ~half_next;
+      finish_q <= position_next >= 4'd7;
+    end
+  end
+
+  // WRITE SNOOP
+  // Granted weight writes are registered before anything looks at them, because the write port comes
+  // from the far side of the block.
+  logic        snoop_q;
+  target_t     write_target_q;
+  logic [63:0] write_data_q;
+  logic [9:0]  done_q;                     // wg_done of the same cycle as the registered write
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      snoop_q <= 1'b0;
+    end else begin
+      snoop_q <= ww_req & ww_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_target_q <= {ww_rank, ww_symbol};
+    write_data_q <= ww_wdata;
+    done_q <= wg_done;
   end
 
   // WEIGHT PROGRESS
@@ -241,22 +301,19 @@ module drain_seq
   logic       progress_valid_q;
   logic [8:0] progress_rank_q;
   logic [1:0] progress_symbol_q;
-  logic       snoop;
-
-  assign snoop = ww_req & ww_grant;
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       progress_valid_q <= 1'b0;
-    end else if (snoop) begin
+    end else if (snoop_q) begin
       progress_valid_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (snoop) begin
-      progress_rank_q <= ww_rank;
-      progress_symbol_q <= ww_symbol;
+    if (snoop_q) begin
+      progress_rank_q <= write_target_q.rank;
+      progress_symbol_q <= write_target_q.symbol;
     end
   end
 
@@ -307,8 +364,6 @@ module drain_seq
   logic        cur_pending;
   logic        next_pending;
   logic [63:0] cur_weight;
-  logic        cur_written;
-  logic        next_written;
   logic        cur_snoop;
   logic        next_snoop;
   logic        cur_return;
@@ -316,11 +371,11 @@ module drain_seq
   logic        fetch_cur;
   logic        fetch_next;
   logic [3:1]  fetch_q;
-  target_t     fetch_target_q [3:1];
+  target_t     fetch_target_q [4:1];
   target_t     fetch_target;
   target_t     returned;
 
-  assign shift = pop & finish_prb;
+  assign shift = pop & finish_q;
 
   assign cur_target = shift ? next_target_q : cur_target_q;
   assign next_target = shift ? after_next_q : next_target_q;
@@ -339,12 +394,9 @@ module drain_seq
   assign cur_stored = shifted_q ? next_written_q : cur_written_q;
   assign next_stored = shifted_q ? after_written_q : next_written_q;
   assign after_stored = shifted_q ? beyond_written_q : after_written_q;
-  assign cur_written = shift ? next_stored : cur_stored;
-  assign next_written = shift ? after_stored : next_stored;
 
   // The write and the returning read are compared with all three registered targets at once, and a
   // shift only selects among the results.
-  target_t write_target;
   logic    write_cur;
   logic    write_next;
   logic    write_after;
@@ -353,12 +405,11 @@ module drain_seq
   logic    return_next;
   logic    return_after;
 
-  assign write_target = {ww_rank, ww_symbol};
-  assign returned = fetch_target_q[3];
-  assign write_cur = snoop & (write_target == cur_target_q);
-  assign write_next = snoop & (write_target == next_target_q);
-  assign write_after = snoop & (write_target == after_next_q);
-  assign write_beyond = snoop & (write_target == beyond_q);
+  assign returned = fetch_target_q[4];
+  assign write_cur = snoop_q & (write_target_q == cur_target_q);
+  assign write_next = snoop_q & (write_target_q == next_target_q);
+  assign write_after = snoop_q & (write_target_q == after_next_q);
+  assign write_beyond = snoop_q & (write_target_q == beyond_q);
   assign return_cur = fetch_q[3] & (returned == cur_target_q);
   assign return_next = fetch_q[3] & (returned == next_target_q);
   assign return_after = fetch_q[3] & (returned == after_next_q);
@@ -369,10 +420,25 @@ module drain_seq
   assign next_return = (shift ? return_after : return_next) & next_pending;
 
   // A weight that the progress already counts as written is never written again, so a read and a
-  // snoop of the same weight exclude each other and the read needs no term of the write port.
-  assign fetch_cur = ~cur_valid & ~cur_pending & cur_written;
-  assign fetch_next = ~fetch_cur & ~next_valid & ~next_pending & next_written & (next_target.symbol < symbols_q);
-  assign fetch_target = fetch_cur ? cur_target : next_target;
+  // snoop of the same weight exclude each other and the read needs no term of the write port. The
+  // reads of a cycle without and with a shift are both formed from registers, and the shift selects.
+  logic    hold_cur;
+  logic    hold_next;
+  logic    shift_cur;
+  logic    shift_next;
+  target_t hold_target;
+  target_t shift_target;
+
+  assign hold_cur = ~cur_valid_q & ~cur_pending_q & cur_stored;
+  assign hold_next = ~hold_cur & ~next_valid_q & ~next_pending_q & next_stored
+                     & (next_target_q.symbol < symbols_q);
+  assign shift_cur = ~next_valid_q & ~next_pending_q & next_stored;
+  assign shift_next = ~shift_cur & after_stored & (after_next_q.symbol < symbols_q);
+  assign hold_target = hold_cur ? cur_target_q : next_target_q;
+  assign shift_target = shift_cur ? next_target_q : after_next_q;
+  assign fetch_cur = shift ? shift_cur : hold_cur;
+  assign fetch_next = shift ? shift_next : hold_next;
+  assign fetch_target = shift ? shift_target : hold_target;
 
   // The second and third targets of an occasion, ranks 1 and 2 of symbol 0 or the first ranks of the
   // next symbols when N is 1 or 2.
@@ -442,14 +508,14 @@ module drain_seq
 
   always_ff @(posedge clk) begin
     if (cur_snoop) begin
-      cur_weight_q <= ww_wdata;
+      cur_weight_q <= write_data_q;
     end else if (cur_return) begin
       cur_weight_q <= wl_rdata;
     end else begin
       cur_weight_q <= cur_weight;
     end
     if (next_snoop) begin
-      next_weight_q <= ww_wdata;
+      next_weight_q <= write_data_q;
     end else if (next_return) begin
       next_weight_q <= wl_rdata;
     end
@@ -478,10 +544,10 @@ module drain_seq
   assign after_row = row_of(after_next_q);
 
   always_comb begin
-    if (fetch_cur) begin
-      fetch_row = shift ? next_row : cur_row;
+    if (shift) begin
+      fetch_row = shift_cur ? next_row : after_row;
     end else begin
-      fetch_row = shift ? after_row : next_row;
+      fetch_row = hold_cur ? cur_row : next_row;
     end
   end
 
@@ -495,27 +561,34 @@ module drain_seq
     end
   end
 
+  // The read's bank, row and target are taken in every cycle, and only wl_req tells a read. The target
+  // travels with the read and is back with its data.
   always_ff @(posedge clk) begin
-    if (fetch_cur || fetch_next) begin
-      wl_bank <= fetch_target.rank[1:0];
-      wl_row <= fetch_row;
-      fetch_target_q[1] <= fetch_target;
+    wl_bank <= fetch_target.rank[1:0];
+    wl_row <= fetch_row;
+    fetch_target_q[1] <= fetch_target;
+    for (int stage = 2; stage <= 4; stage++) begin
+      fetch_target_q[stage] <= fetch_target_q[stage - 1];
     end
-    fetch_target_q[2] <= fetch_target_q[1];
-    fetch_target_q[3] <= fetch_target_q[2];
   end
 
   // CREDITS
   // A beat takes a credit when it enters the lanes and returns it when it leaves the LLR port, so the
   // packer never overflows while llr_ready is low.
   logic [5:0] credits_q;
+  logic [5:0] credits_next;
+  logic       credit_q;                    // credits_q is not zero
   logic       beat;
+
+  assign credits_next = credits_q - {5'd0, beat} + {5'd0, pack_credit};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credits_q <= 6'(CREDITS);
+      credit_q <= 1'b1;
     end else begin
-      credits_q <= credits_q - {5'd0, beat} + {5'd0, pack_credit};
+      credits_q <= credits_next;
+      credit_q <= credits_next != 6'd0;
     end
   end
 
@@ -528,7 +601,7 @@ module drain_seq
   if (LANES == 2) begin : g_two
     logic go;
 
-    assign go = head_ready & (credits_q != 6'd0) & cur_valid_q & (~straddle | next_valid_q);
+    assign go = head_ready_q & credit_q & cur_valid_q & (~straddle_q | next_valid_q);
     assign pop = go;
     assign beat = go;
 
@@ -536,7 +609,7 @@ module drain_seq
       if (rst) begin
         lane_in_valid <= '0;
       end else begin
-        lane_in_valid <= {go & ~half, go};
+        lane_in_valid <= {go & ~half_q, go};
       end
     end
 
@@ -546,12 +619,12 @@ module drain_seq
         lane_y1[0] <= head_word[63:32];
         lane_w0[0] <= cur_weight_q[31:0];
         lane_w1[0] <= cur_weight_q[63:32];
-        lane_in_tag[0] <= {word_first_q, 1'b0, half, last_word};
+        lane_in_tag[0] <= {word_first_q, 1'b0, half_q, last_word};
         lane_y0[1] <= head_word[95:64];
         lane_y1[1] <= head_word[127:96];
-        lane_w0[1] <= straddle ? next_weight_q[31:0] : cur_weight_q[31:0];
-        lane_w1[1] <= straddle ? next_weight_q[63:32] : cur_weight_q[63:32];
-        lane_in_tag[1] <= {word_first_q, 1'b1, half, last_word};
+        lane_w0[1] <= straddle_q ? next_weight_q[31:0] : cur_weight_q[31:0];
+        lane_w1[1] <= straddle_q ? next_weight_q[63:32] : cur_weight_q[63:32];
+        lane_in_tag[1] <= {word_first_q, 1'b1, half_q, last_word};
         for (int lane = 0; lane < 2; lane++) begin
           lane_align0[lane] <= scale_align0[scale_symbol];
           lane_align1[lane] <= scale_align1[scale_symbol];
@@ -562,9 +635,9 @@ module drain_seq
 
     // CHECKS
     always_ff @(posedge clk) begin
-      if (!rst) begin
-        assert (!(head_ready && (credits_q != 6'd0)
-                  && ((!cur_valid_q && cur_pending_q) || (straddle && !next_valid_q && next_pending_q))));
+      if (check_enable) begin
+        assert (!(head_ready_q && credit_q
+                  && ((!cur_valid_q && cur_pending_q) || (straddle_q && !next_valid_q && next_pending_q))));
         assert (!go || scale_valid);
       end
     end
@@ -575,16 +648,16 @@ module drain_seq
     logic go_odd;
     logic odd_straddle;
 
-    assign go_even = ~phase_q & head_ready & (credits_q != 6'd0) & cur_valid_q;
-    assign go_odd = phase_q & (straddle ? next_valid_q : cur_valid_q);
-    assign pop = go_odd | (go_even & half);
+    assign go_even = ~phase_q & head_ready_q & credit_q & cur_valid_q;
+    assign go_odd = phase_q & (straddle_q ? next_valid_q : cur_valid_q);
+    assign pop = go_odd | (go_even & half_q);
     assign beat = go_even;
-    assign odd_straddle = phase_q & straddle;
+    assign odd_straddle = phase_q & straddle_q;
 
     always_ff @(posedge clk) begin
       if (rst || restart) begin
         phase_q <= 1'b0;
-      end else if (go_even && !half) begin
+      end else if (go_even && !half_q) begin
         phase_q <= 1'b1;
       end else if (go_odd) begin
         phase_q <= 1'b0;
@@ -605,7 +678,7 @@ module drain_seq
         lane_y1[0] <= phase_q ? head_word[127:96] : head_word[63:32];
         lane_w0[0] <= odd_straddle ? next_weight_q[31:0] : cur_weight_q[31:0];
         lane_w1[0] <= odd_straddle ? next_weight_q[63:32] : cur_weight_q[63:32];
-        lane_in_tag[0] <= {word_first_q, phase_q, half, last_word};
+        lane_in_tag[0] <= {word_first_q, phase_q, half_q, last_word};
         lane_align0[0] <= scale_align0[scale_symbol];
         lane_align1[0] <= scale_align1[scale_symbol];
         lane_shift[0] <= scale_shift[scale_symbol];
@@ -614,9 +687,9 @@ module drain_seq
 
     // CHECKS
     always_ff @(posedge clk) begin
-      if (!rst) begin
-        assert (!(head_ready && (credits_q != 6'd0) && !phase_q && !cur_valid_q && cur_pending_q));
-        assert (!(phase_q && straddle && !next_valid_q && next_pending_q));
+      if (check_enable) begin
+        assert (!(head_ready_q && credit_q && !phase_q && !cur_valid_q && cur_pending_q));
+        assert (!(phase_q && straddle_q && !next_valid_q && next_pending_q));
         assert (!go_even || scale_valid);
       end
     end
@@ -639,9 +712,9 @@ module drain_seq
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (check_enable) begin
       assert (!(cur_snoop && fetch_cur) && !(next_snoop && fetch_next));
-      assert (!progress_valid_q || wg_done <= {1'b0, progress_rank_q} + 10'd1);
+      assert (!progress_valid_q || done_q <= {1'b0, progress_rank_q} + 10'd1);
       assert (!shift || after_next_q == successor(next_target_q, last_rank_q));
       assert (!shift || beyond_q == successor(after_next_q, last_rank_q));
       assert (!(flight_q[2] && count_q == 3'(QUEUE_DEPTH)));
@@ -649,6 +722,11 @@ module drain_seq
       assert (!reading_q || read_last_q == (read_address_q == total_q - 12'd1));
       assert (!rd_req || read_next == read_address_q + 12'd1);
       assert (!(beat && credits_q == 6'd0));
+      assert (head_ready_q == (count_q != 3'd0));
+      assert (credit_q == (credits_q != 6'd0));
+      assert (half_q == (end_q & odd_prbs_q));
+      assert (straddle_q == ((word_position_q == 4'd8) & ~half_q));
+      assert (finish_q == (word_position_q >= 4'd7));
     end
   end
 

@@ -27,17 +27,24 @@ module est_mem
   assign eb_grant = eb_req & ~(ea_req & (ea_bank == eb_bank));
 
   // MACRO INPUTS
-  logic [BANKS-1:0]       enable_q;
-  logic [BANKS-1:0]       write_q;
-  logic [BANKS-1:0][7:0]  row_q;
-  logic [BANKS-1:0][63:0] data_q;
-  logic [BANKS-1:0]       a_hit;
-  logic [BANKS-1:0]       b_hit;
+  // Each port's row and data are registered as they come, and a bank's macro takes those of the port
+  // that it serves, so that the bank steering is off the paths from both units.
+  logic [BANKS-1:0] enable_q;
+  logic [BANKS-1:0] write_q;
+  logic [BANKS-1:0] a_owner_q;             // the bank serves port A
+  logic [7:0]       a_row_q;
+  logic [7:0]       b_row_q;
+  logic [63:0]      a_data_q;
+  logic [63:0]      b_data_q;
+  logic [BANKS-1:0] a_hit;
+  logic [BANKS-1:0] b_hit;
 
+  // b_hit is eb_grant decoded by bank, formed from the bank's own A hit so that it needs no compare of
+  // the two ports' banks.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       a_hit[bank] = ea_req & (ea_bank == 2'(bank));
-      b_hit[bank] = eb_grant & (eb_bank == 2'(bank));
+      b_hit[bank] = eb_req & (eb_bank == 2'(bank)) & ~a_hit[bank];
     end
   end
 
@@ -50,23 +57,33 @@ module est_mem
   end
 
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      write_q[bank] <= a_hit[bank] ? ea_write : eb_write;
-      row_q[bank] <= a_hit[bank] ? ea_row : eb_row;
-      data_q[bank] <= a_hit[bank] ? ea_wdata : eb_wdata;
-    end
+    write_q <= (a_hit & {BANKS{ea_write}}) | (b_hit & {BANKS{eb_write}});
+    a_owner_q <= a_hit;
+    a_row_q <= ea_row;
+    b_row_q <= eb_row;
+    a_data_q <= ea_wdata;
+    b_data_q <= eb_wdata;
   end
 
   // MACROS
+  logic [BANKS-1:0][7:0]  bank_row;
+  logic [BANKS-1:0][63:0] bank_wdata;
   logic [BANKS-1:0][63:0] bank_data;
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_row[bank] = a_owner_q[bank] ? a_row_q : b_row_q;
+      bank_wdata[bank] = a_owner_q[bank] ? a_data_q : b_data_q;
+    end
+  end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     sram_256x64 u_ram (
       .clk        (clk),
       .enable     (enable_q[bank]),
       .write      (write_q[bank]),
-      .address    (row_q[bank]),
-      .write_data (data_q[bank]),
+      .address    (bank_row[bank]),
+      .write_data (bank_wdata[bank]),
       .read_data  (bank_data[bank])
     );
   end
@@ -107,6 +124,13 @@ module est_mem
   always_ff @(posedge clk) begin
     ea_rdata <= a_gathered;
     eb_rdata <= b_gathered;
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ((|b_hit) == eb_grant);
+    end
   end
 
 endmodule

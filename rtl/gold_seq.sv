@@ -2,6 +2,7 @@
 module gold_seq (
   input  logic        clk,
   input  logic        rst,
+  input  logic        check_enable,   // assertions only
   input  logic        prep_start,
   input  logic [6:0]  prep_slot,
   input  logic [3:0]  prep_symbol,
@@ -37,6 +38,7 @@ module gold_seq (
   typedef enum logic [2:0] {
     IDLE,
     CAPTURE,
+    PRODUCT,
     SEED,
     JUMP,
     READY
@@ -49,11 +51,13 @@ module gold_seq (
   logic [11:0] crb;
   logic [13:0] position;                 // 14 slot + symbol + 1, modulo 2**14
   logic [14:0] remaining;                // steps still to advance
-  logic [13:0] seed_high;
+  logic [13:0] odd_nid;                  // 2 nid + 1, modulo 2**14
+  logic [13:0] product_low;
+  logic [6:0]  product_high;
   logic [30:0] prep_x1;
   logic [30:0] prep_x2;
 
-  assign seed_high = position * {nid[12:0], 1'b1};
+  assign odd_nid = {nid[12:0], 1'b1};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -62,7 +66,8 @@ module gold_seq (
       state <= CAPTURE;
     end else begin
       case (state)
-        CAPTURE: state <= SEED;
+        CAPTURE: state <= PRODUCT;
+        PRODUCT: state <= SEED;
         SEED:    state <= JUMP;
         JUMP:    state <= (remaining == 15'd0) ? READY : JUMP;
         READY:   state <= sym_start ? IDLE : READY;
@@ -98,11 +103,19 @@ module gold_seq (
   end
 
   // c_init is 2**17 (14 slot + l + 1)(2 nid + 1) + 2 nid modulo 2**31, and the
-  // two terms never overlap.
+  // two terms never overlap. The 14-bit product is formed from two registered
+  // parts, the second needing only the low 7 bits of each factor.
+  always_ff @(posedge clk) begin
+    if (state == PRODUCT) begin
+      product_low <= position * {7'd0, odd_nid[6:0]};
+      product_high <= position[6:0] * odd_nid[13:7];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state == SEED) begin
       prep_x1 <= 31'd1;
-      prep_x2 <= {seed_high, nid, 1'b0};
+      prep_x2 <= {product_low + {product_high, 7'd0}, nid, 1'b0};
     end else if (state == JUMP) begin
       if (remaining[14:7] != 8'd0) begin
         prep_x1 <= x1_advance(prep_x1, 128);
@@ -138,7 +151,7 @@ module gold_seq (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (check_enable) begin
       assert (!sym_start || prep_ready);
     end
   end

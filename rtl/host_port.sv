@@ -1,6 +1,7 @@
 // Host-side registers of the register port and the crossings of request and acknowledge.
 module host_port (
   input  logic        host_clk,
+  input  logic        host_port_rst,       // early copy of host_rst, for reg_ack
   input  logic        host_rst,
   input  logic        clk,
   input  logic        rst,
@@ -41,18 +42,22 @@ module host_port (
   always_ff @(posedge host_clk) begin
     if (host_rst) begin
       request_q <= 1'b0;
+    end else if (accept) begin
+      request_q <= 1'b1;
+    end else if (done) begin
+      request_q <= 1'b0;
+    end
+  end
+
+  // reg_ack goes low a cycle before the rest of the host side enters reset and stays low until a cycle
+  // after it leaves, because done is held low by host_rst.
+  always_ff @(posedge host_clk) begin
+    if (host_port_rst) begin
       ack_q <= 1'b0;
-    end else begin
-      if (accept) begin
-        request_q <= 1'b1;
-      end else if (done) begin
-        request_q <= 1'b0;
-      end
-      if (done) begin
-        ack_q <= 1'b1;
-      end else if (!reg_req) begin
-        ack_q <= 1'b0;
-      end
+    end else if (done) begin
+      ack_q <= 1'b1;
+    end else if (!reg_req) begin
+      ack_q <= 1'b0;
     end
   end
 
@@ -68,7 +73,7 @@ module host_port (
     end
   end
 
-  assign reg_ack = ack_q & ~host_rst;
+  assign reg_ack = ack_q;
   assign reg_rdata = rdata_q;
 
   // CROSSINGS

@@ -3,7 +3,9 @@ module intake
   import langkawi_pkg::*;
 (
   input  logic                clk,
+  input  logic                port_rst,        // early copy of rst, for re_ready
   input  logic                rst,
+  input  logic                check_enable,
 
   // RE INPUT
   input  logic                re_valid,
@@ -68,7 +70,7 @@ module intake
   logic [3:0]  in_exp1;
   logic        in_window;
 
-  assign re_ready = ready_q & ~rst;
+  assign re_ready = ready_q;
   assign transfer = re_valid & re_ready;
 
   always_ff @(posedge clk) begin
@@ -129,6 +131,7 @@ module intake
   logic        half;
   logic [11:0] address;
   logic [11:0] address_plus;
+  logic [11:0] address_step;
   logic        dmrs;
   logic        data;
   logic        last_subcarrier;
@@ -146,6 +149,7 @@ module intake
   assign half = ~start_occasion & half_q;
   assign address = start_occasion ? 12'd0 : address_q;
   assign address_plus = start_occasion ? 12'd1 : address_plus_q;
+  assign address_step = start_occasion ? 12'd2 : address_q + 12'd2;
 
   assign dmrs = (subcarrier == 4'd1) | (subcarrier == 4'd5) | (subcarrier == 4'd9);
   assign data = take & ~dmrs & in_coreset;
@@ -196,7 +200,7 @@ module intake
       end
       if (write_word) begin
         address_q <= address_plus;
-        address_plus_q <= address + 12'd2;
+        address_plus_q <= address_step;
       end else begin
         address_q <= address;
         address_plus_q <= address_plus;
@@ -204,14 +208,25 @@ module intake
     end
   end
 
-  // A PRB lasts at least 12 cycles, so its flags are looked up from the registered PRB number.
-  logic [9:0] next_prb;
+  // A PRB lasts at least 12 cycles, so its flags are looked up from the registered PRB number. The next
+  // PRB's bitmap bit takes three steps (its number, the 32-bit word that holds it, the bit).
+  localparam int BITMAP_BITS = BITMAP_WORDS * 32;
 
-  assign next_prb = {1'b0, prb_q} + 10'd1;
+  logic [BITMAP_BITS-1:0] bitmap_words;
+  logic [9:0]             next_prb_q;
+  logic [31:0]            next_word_q;
+  logic [4:0]             next_bit_q;
+  logic                   next_inside_q;            // the next PRB is below MAX_PRBS
+
+  assign bitmap_words = BITMAP_BITS'(act_bitmap);
 
   always_ff @(posedge clk) begin
     last_prb_q <= prb_q == act_carrier_prbs - 9'd1;
-    next_coreset_q <= (next_prb < 10'(MAX_PRBS)) & act_bitmap[next_prb[8:0]];
+    next_prb_q <= {1'b0, prb_q} + 10'd1;
+    next_word_q <= bitmap_words[32 * next_prb_q[8:5] +: 32];
+    next_bit_q <= next_prb_q[4:0];
+    next_inside_q <= next_prb_q < 10'(MAX_PRBS);
+    next_coreset_q <= next_inside_q & next_word_q[next_bit_q];
   end
 
   // ESTIMATOR OUTPUTS
@@ -290,19 +305,34 @@ module intake
   assign ready_now = receiving_next ? (in_symbol_next | next_ready) : (~armed | intake_ready);
   assign ready_after = final_next ? ~armed : next_ready;
 
+  // port_rst clears re_ready a cycle before the rest of the core enters reset. After the release the
+  // state that re_ready is formed from keeps its reset values for one more cycle, so re_ready cannot
+  // rise before the core has left reset.
+  logic ready_taken;                       // next re_ready after a transfer
+
+  assign ready_taken = one_left_next ? ready_after : ready_now;
+
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      ready_q <= 1'b0;
+    end else if (transfer) begin
+      ready_q <= ready_taken;
+    end else begin
+      ready_q <= ready_now;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      ready_q <= 1'b0;
       window_q <= 1'b0;
     end else begin
-      ready_q <= (one_left_next & transfer) ? ready_after : ready_now;
       window_q <= ~receiving_next & intake_ready;
     end
   end
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (check_enable) begin
       assert (!(in_valid && receiving_q && in_sos && !in_first && !in_symbol_q && !next_ready));
     end
   end

@@ -40,21 +40,30 @@ module langkawi_pdcch
 );
 
   // RESETS
+  // The port registers and the lane clock gate take each domain's reset from its synchronizer, and the
+  // rest of the logic a cycle later, so that no port or gate enable waits on the large reset nets.
+  logic port_rst;
   logic rst;
+  logic check_enable;
+  logic host_port_rst;
   logic host_rst;
 
   reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_pin_n (rst_n),
-    .test_mode (test_mode),
-    .rst       (rst)
+    .clk          (clk),
+    .rst_pin_n    (rst_n),
+    .test_mode    (test_mode),
+    .port_rst     (port_rst),
+    .rst          (rst),
+    .check_enable (check_enable)
   );
 
   reset_sync u_host_reset (
-    .clk       (host_clk),
-    .rst_pin_n (host_rst_n),
-    .test_mode (test_mode),
-    .rst       (host_rst)
+    .clk          (host_clk),
+    .rst_pin_n    (host_rst_n),
+    .test_mode    (test_mode),
+    .port_rst     (host_port_rst),
+    .rst          (host_rst),
+    .check_enable ()
   );
 
   // Chains are stitched after placement.
@@ -69,22 +78,23 @@ module langkawi_pdcch
   logic [31:0] core_rdata;
 
   host_port u_host_port (
-    .host_clk   (host_clk),
-    .host_rst   (host_rst),
-    .clk        (clk),
-    .rst        (rst),
-    .reg_req    (reg_req),
-    .reg_ack    (reg_ack),
-    .reg_write  (reg_write),
-    .reg_addr   (reg_addr),
-    .reg_wdata  (reg_wdata),
-    .reg_rdata  (reg_rdata),
-    .core_req   (core_req),
-    .core_write (core_write),
-    .core_addr  (core_addr),
-    .core_wdata (core_wdata),
-    .core_ack   (core_ack),
-    .core_rdata (core_rdata)
+    .host_clk      (host_clk),
+    .host_port_rst (host_port_rst),
+    .host_rst      (host_rst),
+    .clk           (clk),
+    .rst           (rst),
+    .reg_req       (reg_req),
+    .reg_ack       (reg_ack),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rdata     (reg_rdata),
+    .core_req      (core_req),
+    .core_write    (core_write),
+    .core_addr     (core_addr),
+    .core_wdata    (core_wdata),
+    .core_ack      (core_ack),
+    .core_rdata    (core_rdata)
   );
 
   // CONTROL REGISTERS
@@ -109,6 +119,8 @@ module langkawi_pdcch
   logic [5:0]             act_offset;
   logic [MAX_PRBS-1:0]    act_bitmap;
   logic [8:0]             act_prbs;            // CORESET PRBs N
+  logic [1:0]             wg_symbols;
+  logic [8:0]             wg_prbs;
   logic [2:0]             seq_state;
   logic                   seq_ready;
   logic                   err_short;
@@ -170,7 +182,9 @@ module langkawi_pdcch
     .act_ki           (act_ki),
     .act_offset       (act_offset),
     .act_bitmap       (act_bitmap),
-    .act_prbs         (act_prbs)
+    .act_prbs         (act_prbs),
+    .wg_symbols       (wg_symbols),
+    .wg_prbs          (wg_prbs)
   );
 
   // OCCASION SEQUENCE AND INTAKE
@@ -208,6 +222,7 @@ module langkawi_pdcch
   occasion_seq u_occasion_seq (
     .clk              (clk),
     .rst              (rst),
+    .check_enable     (check_enable),
     .armed            (armed),
     .arm_request      (arm_request),
     .arm_pulse        (arm_pulse),
@@ -244,7 +259,9 @@ module langkawi_pdcch
 
   intake u_intake (
     .clk              (clk),
+    .port_rst         (port_rst),
     .rst              (rst),
+    .check_enable     (check_enable),
     .re_valid         (re_valid),
     .re_ready         (re_ready),
     .re_data0         (re_data0),
@@ -289,6 +306,7 @@ module langkawi_pdcch
   gold_seq u_gold_seq (
     .clk          (clk),
     .rst          (rst),
+    .check_enable (check_enable),
     .prep_start   (gold_prep_start),
     .prep_slot    (gold_prep_slot),
     .prep_symbol  (gold_prep_symbol),
@@ -328,6 +346,7 @@ module langkawi_pdcch
   dmrs_est u_dmrs_est (
     .clk            (clk),
     .rst            (rst),
+    .check_enable   (check_enable),
     .scan_en        (scan_en),
     .occ_start      (occ_start),
     .occ_abort      (occ_abort),
@@ -409,6 +428,7 @@ module langkawi_pdcch
   phase_loop u_phase_loop (
     .clk              (clk),
     .rst              (rst),
+    .check_enable     (check_enable),
     .scan_en          (scan_en),
     .occ_start        (occ_start),
     .occ_slot         (act_slot),
@@ -467,11 +487,12 @@ module langkawi_pdcch
   weight_gen u_weight_gen (
     .clk            (clk),
     .rst            (rst),
+    .check_enable   (check_enable),
     .scan_en        (scan_en),
     .occ_start      (occ_start),
     .occ_abort      (occ_abort),
-    .occ_symbols    (act_symbols),
-    .occ_prbs       (act_prbs),
+    .occ_symbols    (wg_symbols),
+    .occ_prbs       (wg_prbs),
     .occ_offset     (act_offset),
     .sym_start      (sym_start),
     .sym_index      (sym_index),
@@ -547,14 +568,15 @@ module langkawi_pdcch
   localparam int LLR_FIFO_DEPTH = 12;
 
   re_buffer u_re_buffer (
-    .clk         (clk),
-    .rst         (rst),
-    .wr_enable   (buf_write),
-    .wr_address  (buf_address),
-    .wr_data     (buf_data),
-    .rd_req      (rd_req),
-    .rd_address  (rd_address),
-    .rd_data     (rd_data)
+    .clk          (clk),
+    .rst          (rst),
+    .check_enable (check_enable),
+    .wr_enable    (buf_write),
+    .wr_address   (buf_address),
+    .wr_data      (buf_data),
+    .rd_req       (rd_req),
+    .rd_address   (rd_address),
+    .rd_data      (rd_data)
   );
 
   drain_seq #(
@@ -562,6 +584,7 @@ module langkawi_pdcch
   ) u_drain_seq (
     .clk               (clk),
     .rst               (rst),
+    .check_enable      (check_enable),
     .occ_start         (occ_start),
     .occ_abort         (occ_abort),
     .occ_symbols       (act_symbols),
@@ -601,7 +624,7 @@ module langkawi_pdcch
   // The lanes run from one cycle before their first weight to the last beat.
   clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (lane_clock_enable | rst),
+    .enable      (lane_clock_enable | port_rst),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
@@ -631,7 +654,9 @@ module langkawi_pdcch
     .DEPTH (LLR_FIFO_DEPTH)
   ) u_llr_pack (
     .clk            (clk),
+    .port_rst       (port_rst),
     .rst            (rst),
+    .check_enable   (check_enable),
     .lane_valid     (lane_out_valid),
     .lane_re        (lane_re),
     .lane_im        (lane_im),

@@ -6,7 +6,9 @@ module llr_pack
 )
 (
   input  logic                  clk,
+  input  logic                  port_rst,     // early copy of rst, for the LLR port
   input  logic                  rst,
+  input  logic                  check_enable,
 
   // LANES
   input  logic [LANES-1:0]      lane_valid,
@@ -49,7 +51,7 @@ module llr_pack
 
     // Both lanes take a word in the same cycle and have the same latency.
     always_ff @(posedge clk) begin
-      if (!rst) begin
+      if (check_enable) begin
         assert (lane_valid[1] == (lane_valid[0] && !lane_tag[0][1]));
         assert (!lane_valid[1] || lane_tag[1] == (lane_tag[0] | 4'b0100));
       end
@@ -72,52 +74,53 @@ module llr_pack
   end
 
   // FIFO
+  // Every beat enters the FIFO. llr_ready only advances the output register and the read side, and
+  // their next values are prepared from registers, so the port input passes a few gates.
   localparam int POINTER_BITS = (DEPTH > 8) ? 4 : 3;
 
   beat_t                   fifo_q [DEPTH];
   logic [POINTER_BITS-1:0] head_q;
   logic [POINTER_BITS-1:0] tail_q;
   logic [POINTER_BITS:0]   count_q;
-  logic                    empty;
-  logic                    load;
-  logic                    from_fifo;
-  logic                    bypass;
-  logic                    push;
-  logic [POINTER_BITS:0]   count_up;
-  logic [POINTER_BITS:0]   count_down;
+  logic                    filled_q;             // count_q is not zero
+  logic                    valid_q;
+  logic                    advance;
+  logic                    pop;
+  beat_t                   head_beat;
+  logic [POINTER_BITS-1:0] head_step;
+  logic [POINTER_BITS-1:0] tail_step;
+  logic [POINTER_BITS:0]   count_kept;           // count after the push alone
+  logic [POINTER_BITS:0]   count_popped;         // count after the push and a pop
 
-  // The output register takes a beat when it is empty or its beat leaves, first from the FIFO, and
-  // straight from the lanes when the FIFO is empty.
-  assign empty = count_q == '0;
-  assign load = ~llr_valid | llr_ready;
-  assign from_fifo = load & ~empty;
-  assign bypass = load & empty & beat_valid;
-  assign push = beat_valid & ~bypass;
-  assign count_up = count_q + 1'b1;
-  assign count_down = count_q - 1'b1;
+  assign advance = ~valid_q | llr_ready;
+  assign pop = advance & filled_q;
+  assign head_beat = fifo_q[head_q];
+  assign head_step = (head_q == POINTER_BITS'(DEPTH - 1)) ? '0 : head_q + 1'b1;
+  assign tail_step = (tail_q == POINTER_BITS'(DEPTH - 1)) ? '0 : tail_q + 1'b1;
+  assign count_kept = count_q + {{POINTER_BITS{1'b0}}, beat_valid};
+  assign count_popped = count_kept - 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_q <= '0;
       tail_q <= '0;
       count_q <= '0;
+      filled_q <= 1'b0;
     end else begin
-      if (push) begin
-        tail_q <= (tail_q == POINTER_BITS'(DEPTH - 1)) ? '0 : tail_q + 1'b1;
+      if (beat_valid) begin
+        tail_q <= tail_step;
       end
-      if (from_fifo) begin
-        head_q <= (head_q == POINTER_BITS'(DEPTH - 1)) ? '0 : head_q + 1'b1;
-      end
-      if (push && !from_fifo) begin
-        count_q <= count_up;
-      end else if (from_fifo && !push) begin
-        count_q <= count_down;
+      if (pop) begin
+        head_q <= head_step;
+        count_q <= count_popped;
+        filled_q <= count_popped != '0;
+      end else begin
+        count_q <= count_kept;
+        filled_q <= count_kept != '0;
       end
     end
   end
 
-  // Every beat is written at the tail, and the tail moves only when the beat is not taken straight to
-  // the output, so llr_ready reaches the pointers alone.
   always_ff @(posedge clk) begin
     if (beat_valid) begin
       fifo_q[tail_q] <= beat;
@@ -125,39 +128,38 @@ module llr_pack
   end
 
   // OUTPUT REGISTER
-  logic        valid_q;
   logic [31:0] data_q;
   logic        last_q;
   logic        half_q;
-  beat_t       next_beat;
-
-  assign next_beat = empty ? beat : fifo_q[head_q];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       valid_q <= 1'b0;
-    end else if (load) begin
-      valid_q <= ~empty | beat_valid;
+      last_q <= 1'b0;
+      half_q <= 1'b0;
+    end else if (advance) begin
+      valid_q <= filled_q;
+      last_q <= filled_q & head_beat.last;
+      half_q <= filled_q & head_beat.half;
     end
   end
 
+  // The data follow the FIFO head on every advance, also when the FIFO is empty and llr_valid falls.
   always_ff @(posedge clk) begin
-    if (from_fifo || bypass) begin
-      data_q <= next_beat.data;
-      last_q <= next_beat.last;
-      half_q <= next_beat.half;
+    if (advance) begin
+      data_q <= head_beat.data;
     end
   end
 
-  assign llr_valid = valid_q & ~rst;
+  assign llr_valid = valid_q;
   assign llr_data = data_q;
-  assign llr_last = valid_q & last_q & ~rst;
-  assign llr_half = valid_q & half_q & ~rst;
+  assign llr_last = last_q;
+  assign llr_half = half_q;
 
   // EVENTS
   logic transfer;
 
-  assign transfer = llr_valid & llr_ready;
+  assign transfer = valid_q & llr_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -168,15 +170,15 @@ module llr_pack
     end else begin
       pack_credit <= transfer;
       beat_taken <= beat_valid & beat.last;
-      drain_first <= (from_fifo | bypass) & next_beat.first;
+      drain_first <= pop & head_beat.first;
       drain_last <= transfer & last_q;
     end
   end
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(push && count_q == (POINTER_BITS + 1)'(DEPTH)));
+    if (check_enable) begin
+      assert (!(beat_valid && !pop && count_q == (POINTER_BITS + 1)'(DEPTH)));
     end
   end
 

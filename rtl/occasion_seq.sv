@@ -4,6 +4,7 @@ module occasion_seq
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        check_enable,
 
   // ARMED AND ACTIVE SETS
   input  logic        armed,
@@ -228,7 +229,7 @@ module occasion_seq
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (check_enable) begin
       assert (!gold_sym_start || (gold_prep_ready && kind_q != PREP_NONE));
       assert (!(gold_sym_start && arm_pulse));
     end

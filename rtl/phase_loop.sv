@@ -2,6 +2,7 @@
 module phase_loop (
   input  logic        clk,
   input  logic        rst,
+  input  logic        check_enable,   // assertions only
   input  logic        scan_en,
   input  logic        occ_start,
   input  logic [6:0]  occ_slot,
@@ -74,10 +75,15 @@ module phase_loop (
   // residual has no angle, and phi(l) is pred, so the error is zero. The
   // error and gain registers are the Kp multiplier's operands, and at an
   // occasion start they take f and the symbol gap instead, because that
-  // multiplier is free then.
-  logic [15:0]        previous;
+  // multiplier is free then. Both predictions are formed from registers of
+  // this unit, so the angle from the vectoring meets a single subtraction.
+  logic [15:0]        predicted_first;   // symbol 1
+  logic [15:0]        predicted_second;  // symbol 2
+  logic [15:0]        predicted_now;
   logic [15:0]        predicted;
   logic signed [15:0] error;
+  logic signed [15:0] error_inverted;    // the Ki multiplier's copy
+  logic signed [15:0] next_error;
   logic [15:0]        gain;
   logic [15:0]        ki_held;
   logic [15:0]        frequency_used;
@@ -86,20 +92,26 @@ module phase_loop (
   logic [15:0]        frequency_snapshot;
   logic [10:0]        gap;
 
-  assign previous = (phi_index == 2'd1) ? 16'd0 : theta1;
+  assign predicted_first = frequency;
+  assign predicted_second = theta1 + frequency;
+  assign predicted_now = (phi_index == 2'd1) ? predicted_first : predicted_second;
+  assign next_error = phi_zero ? 16'sd0 : $signed(phi - predicted_now);
 
+  // The Ki multiplier has its own copy of the error, stored inverted so that
+  // synthesis keeps both copies and each drives half the partial products.
   always_ff @(posedge gated_clk) begin
-    predicted <= previous + frequency;
+    predicted <= predicted_now;
     if (gap_valid[2]) begin
       error <= frequency_snapshot;
       gain <= {5'd0, gap};
     end else begin
-      error <= phi_zero ? 16'sd0 : $signed(phi - previous - frequency);
+      error <= next_error;
       gain <= kp;
     end
+    error_inverted <= ~next_error;
     ki_held <= ki;
     frequency_used <= frequency;
-    phi_held <= phi_zero ? (previous + frequency) : phi;
+    phi_held <= phi_zero ? predicted_now : phi;
     index_held <= phi_index;
   end
 
@@ -108,16 +120,19 @@ module phase_loop (
   logic signed [23:0] kp_high;
   logic signed [23:0] ki_low;
   logic signed [23:0] ki_high;
+  logic signed [15:0] error_ki;
   logic [15:0]        predicted_held;
   logic [15:0]        frequency_held;
   logic [15:0]        phi_product;
   logic [1:0]         index_product;
 
+  assign error_ki = ~error_inverted;
+
   always_ff @(posedge gated_clk) begin
     kp_low <= error * $signed({1'b0, gain[7:0]});
     kp_high <= error * $signed({1'b0, gain[15:8]});
-    ki_low <= error * $signed({1'b0, ki_held[7:0]});
-    ki_high <= error * $signed({1'b0, ki_held[15:8]});
+    ki_low <= error_ki * $signed({1'b0, ki_held[7:0]});
+    ki_high <= error_ki * $signed({1'b0, ki_held[15:8]});
     predicted_held <= predicted;
     frequency_held <= frequency_used;
     phi_product <= phi_held;
@@ -173,13 +188,14 @@ module phase_loop (
     end
   end
 
+  // The rotation takes the update from a register of its own rather than
+  // through the select of THETA.
   always_ff @(posedge clk) begin
     if (product_valid) begin
       theta_index <= index_product;
+      theta <= theta_sum[30:15];
     end
   end
-
-  assign theta = (theta_index == 2'd1) ? theta1 : theta2;
 
   // ABSOLUTE PHASE
   // At an occasion start the track advances by f (new - pos) modulo 1120
@@ -228,7 +244,7 @@ module phase_loop (
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (check_enable) begin
       assert (!phi_valid || (phi_index == 2'd1) || (phi_index == 2'd2));
     end
   end

@@ -2,6 +2,7 @@
 module weight_gen (
   input  logic            clk,
   input  logic            rst,
+  input  logic            check_enable, // assertions only
   input  logic            scan_en,
   input  logic            occ_start,
   input  logic            occ_abort,
@@ -75,18 +76,33 @@ module weight_gen (
     return (first > second) ? first : second;
   endfunction
 
-  function automatic logic signed [15:0] saturate(input logic signed [18:0] value);
-    if (value > 19'sd32767) begin
+  // sat(rnd(., 14), 16) of a sum that already holds the rounding bias
+  function automatic logic signed [15:0] saturate(input logic signed [31:0] value);
+    logic signed [17:0] high;
+    high = value[31:14];
+    if (high > 18'sd32767) begin
       return 16'sd32767;
-    end else if (value < -19'sd32767) begin
+    end else if (high < -18'sd32767) begin
       return -16'sd32767;
     end
-    return 16'(value);
+    return 16'(high);
   endfunction
+
+  // OCCASION PARAMETERS
+  // Local copies of the active set, which holds from the cycle after
+  // occ_start, so that its wide fanout starts at a register of this unit.
+  logic [1:0] last_symbol;               // L - 1
+  logic [8:0] prbs;
+  logic [8:0] last_rank;                 // N - 1
+
+  always_ff @(posedge clk) begin
+    last_symbol <= (occ_symbols == 2'd0) ? 2'd0 : occ_symbols - 2'd1;
+    prbs <= occ_prbs;
+    last_rank <= occ_prbs - 9'd1;
+  end
 
   // OCCASION RECORD
   logic            clear;
-  logic [1:0]      last_symbol;          // L - 1
   logic [2:0]      symbol_seen;
   logic [2:0]      estimate_seen;
   logic [2:1]      phasor_seen;
@@ -102,7 +118,6 @@ module weight_gen (
   logic            phasor_accept;
 
   assign clear = occ_start | occ_abort;
-  assign last_symbol = (occ_symbols == 2'd0) ? 2'd0 : occ_symbols - 2'd1;
 
   // A phasor counts only after its symbol's estimates, so one left over from
   // an aborted occasion is ignored.
@@ -203,7 +218,7 @@ module weight_gen (
 
   always_ff @(posedge clk) begin
     energy_length <= bit_length(energy);
-    prbs_length <= 4'(bit_length({31'd0, occ_prbs, 1'b0}));
+    prbs_length <= 4'(bit_length({31'd0, prbs, 1'b0}));
     scale_k <= ((energy_length == 6'd0) ? 9'sd0 : 9'($signed({1'b0, energy_length})) - 9'sd1)
                - (9'($signed({1'b0, prbs_length})) - 9'sd1)
                + 9'($signed({1'b0, energy_exp, 1'b0}))
@@ -217,8 +232,11 @@ module weight_gen (
     logic [4:0]        weight_max;
     logic signed [8:0] shift;
 
-    assign weight0 = 5'(largest0) + 5'(exponent0[l]);
-    assign weight1 = 5'(largest1) + 5'(exponent1[l]);
+    always_ff @(posedge clk) begin
+      weight0 <= 5'(largest0) + 5'(exponent0[l]);
+      weight1 <= 5'(largest1) + 5'(exponent1[l]);
+    end
+
     assign weight_max = (weight0 > weight1) ? weight0 : weight1;
     assign shift = scale_k - 9'($signed({1'b0, weight_max}));
 
@@ -235,7 +253,7 @@ module weight_gen (
     end
 
     always_ff @(posedge clk) begin
-      if (!rst && scale_valid) begin
+      if (check_enable && scale_valid) begin
         assert ((shift >= -9'sd128) && (shift <= 9'sd127));
       end
     end
@@ -271,6 +289,8 @@ module weight_gen (
   logic        partial_mode;
   logic        busy;
   logic [8:0]  partial_written;
+  logic        partial_last;             // the next partial sum taken is the last
+  logic        weight_last;              // the next rank completed is the last
   logic        take_partial;
   logic        take_last_weight;
 
@@ -280,6 +300,8 @@ module weight_gen (
                        && symbol_seen[last_symbol];
   assign partial_mode = (state == PARTIAL);
   assign busy = (state == PARTIAL) || (state == FINAL);
+  assign partial_last = (partial_written == last_rank);
+  assign weight_last = (wg_done == {1'b0, last_rank});
 
   always_ff @(posedge clk) begin
     if (rst || occ_abort) begin
@@ -289,7 +311,7 @@ module weight_gen (
     end else begin
       case (state)
         WAIT: begin
-          if (occ_prbs == 9'd0) begin
+          if (prbs == 9'd0) begin
             state <= WAIT;
           end else if (partial_ready) begin
             state <= PARTIAL;
@@ -298,12 +320,12 @@ module weight_gen (
           end
         end
         PARTIAL: begin
-          if (take_partial && (partial_written == occ_prbs - 9'd1)) begin
+          if (take_partial && partial_last) begin
             state <= WAIT;
           end
         end
         FINAL: begin
-          if (take_last_weight && (wg_done == 10'(occ_prbs) - 10'd1)) begin
+          if (take_last_weight && weight_last) begin
             state <= IDLE;
           end
         end
@@ -315,12 +337,20 @@ module weight_gen (
   always_ff @(posedge clk) begin
     if (rst || clear) begin
       partial_done <= 1'b0;
-      partial_written <= 9'd0;
     end else if (take_partial) begin
-      partial_written <= partial_written + 9'd1;
-      partial_done <= (partial_written == occ_prbs - 9'd1);
+      partial_done <= partial_last;
     end
   end
+
+  // Counts that step on a grant use a counter whose step only selects.
+  late_counter #(
+    .WIDTH (9)
+  ) u_partial_count (
+    .clk   (clk),
+    .clear (rst || clear),
+    .step  (take_partial),
+    .count (partial_written)
+  );
 
   logic gated_clk;
 
@@ -329,6 +359,20 @@ module weight_gen (
     .enable      (busy | rst),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
+  );
+
+  // The multipliers and their operand and sum registers hold while the
+  // output buffer is full. They take a clock gated by the stall, because as
+  // an enable the stall would drive some two thousand register selects, and
+  // a net that large leads synthesis to map all the logic for area.
+  logic advance;
+  logic engine_clk;
+
+  clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      ((busy && advance) | rst),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
   );
 
   // WORDS OF A RANK
@@ -344,43 +388,54 @@ module weight_gen (
 
   // STORE READS
   // A read is issued only when the operand buffer has room for it and for
-  // every read still in flight, because read data cannot wait.
+  // every read still in flight, because read data cannot wait. The count of
+  // reserved words covers both.
   logic [8:0] read_rank;
   logic       read_added;                // next word is the added one
-  logic       read_active;
+  logic       read_done;
   logic       read_request;
   logic       read_taken;
   logic [2:0] read_pending;
-  logic [2:0] fifo_count;
-  logic [1:0] pending_count;
+  logic [2:0] reserved;
   logic       fifo_room;
   logic       store_write;               // the output holds a partial sum
+  logic       rank_step;
+  logic       next_added;
+  logic       load;
+  logic [1:0] words;
 
-  assign pending_count = 2'(read_pending[0]) + 2'(read_pending[1]) + 2'(read_pending[2]);
-  assign fifo_room = (3'(fifo_count) + 3'(pending_count)) < 3'(FIFO_WORDS);
-  assign read_active = busy && (read_rank != occ_prbs);
-  assign read_request = read_active && fifo_room && !store_write;
+  assign fifo_room = (reserved < 3'(FIFO_WORDS));
+  assign read_request = busy && !read_done && fifo_room && !store_write;
   assign read_taken = read_request && eb_grant;
+  assign rank_step = read_added || single_word;
+  assign next_added = !rank_step;
 
   always_ff @(posedge clk) begin
     if (rst || !busy) begin
-      read_rank <= 9'd0;
       read_added <= 1'b0;
+      read_done <= 1'b0;
     end else if (read_taken) begin
-      if (read_added || single_word) begin
-        read_rank <= read_rank + 9'd1;
-        read_added <= 1'b0;
-      end else begin
-        read_added <= 1'b1;
-      end
+      read_added <= next_added;
+      read_done <= rank_step && (read_rank == last_rank);
     end
   end
+
+  late_counter #(
+    .WIDTH (9)
+  ) u_read_count (
+    .clk   (clk),
+    .clear (rst || !busy),
+    .step  (read_taken && rank_step),
+    .count (read_rank)
+  );
 
   always_ff @(posedge clk) begin
     if (rst || !busy) begin
       read_pending <= 3'd0;
+      reserved <= 3'd0;
     end else begin
       read_pending <= {read_pending[1:0], read_taken};
+      reserved <= reserved + 3'(read_taken) - (load ? 3'(words) : 3'd0);
     end
   end
 
@@ -391,16 +446,12 @@ module weight_gen (
   logic [FIFO_WORDS-1:0][63:0] buffer;
   logic [1:0]                  write_pointer;
   logic [1:0]                  read_pointer;
-  logic [1:0]                  words;
-  logic                        load;
+  logic [2:0]                  fifo_count;
   logic                        issue;
   logic                        operand_valid;
   logic [63:0]                 derotated_operand;
   logic [63:0]                 added_operand;
-  logic                        skid_valid;
-  logic                        advance;
 
-  assign advance = !skid_valid;
   assign words = single_word ? 2'd1 : 2'd2;
   assign load = advance && busy && (fifo_count >= 3'(words)) && (!operand_valid || issue);
 
@@ -440,13 +491,14 @@ module weight_gen (
   logic [1:0]  phase;
   logic        derotate_phase;
   logic [8:0]  issue_rank;
+  logic        issue_done;
   logic        phasor_ready;
-  logic [10:1] slot_stage;               // a rank issued k cycles ago
+  logic [11:1] slot_stage;               // a rank issued k cycles ago
   logic        engine_busy;
 
   assign derotate_phase = (phase == 2'd0);
   assign phasor_ready = (derotated_symbol == 2'd2) ? phasor_seen[2] : (single_word || phasor_seen[1]);
-  assign issue = advance && busy && derotate_phase && operand_valid && (issue_rank != occ_prbs) && phasor_ready;
+  assign issue = advance && busy && derotate_phase && operand_valid && !issue_done && phasor_ready;
   assign engine_busy = |slot_stage[8:1];
 
   // The slot waits in its first cycle while the engine is empty, so the
@@ -459,135 +511,58 @@ module weight_gen (
     if (rst || !busy) begin
       phase <= 2'd0;
       issue_rank <= 9'd0;
+      issue_done <= 1'b0;
       slot_stage <= '0;
     end else if (advance) begin
       phase <= next_phase;
       if (issue) begin
         issue_rank <= issue_rank + 9'd1;
+        issue_done <= (issue_rank == last_rank);
       end
-      slot_stage <= {slot_stage[9:1], issue};
+      slot_stage <= {slot_stage[10:1], issue};
     end
   end
 
   // SHARED MULTIPLIERS
-  // v = h P(L-1) in the first cycle of a slot, and P(l) conj(hbar) with the
-  // rounding bias for w(p, l, q) in the second (l = 1) and third (l = 2). The
-  // operands are chosen a cycle ahead into registers, so the multipliers see
-  // no select, and a phasor that arrives in that cycle is taken straight from
-  // the input. In the second and third cycles the operand register holds the
-  // hbar whose weights are being formed.
+  // v = h P(L-1) >> d in the first cycle of a slot, and P(l) conj(hbar) with
+  // the rounding bias for w(p, l, q) in the second (l = 1) and third (l = 2).
+  // The operands are chosen a cycle ahead into registers, so the multipliers
+  // see no select, and a phasor that arrives in that cycle is taken straight
+  // from the input. In the second and third cycles the operand register holds
+  // the hbar whose weights are being formed.
+  //
+  // The derotation adds 2**(13 + d) to h P ahead of the shift by d, which is
+  // the rounding bias of hbar moved in front of the shift, so the average
+  // needs one adder only.
   logic signed [15:0] average0_i;
   logic signed [15:0] average0_q;
   logic signed [15:0] average1_i;
   logic signed [15:0] average1_q;
-  logic [15:0]        factor_cos;
-  logic [15:0]        factor_sin;
-  logic [63:0]        factor_word;
+  logic signed [15:0] average0_conjugate;  // -hbar(p, 0) Q
+  logic signed [15:0] average1_conjugate;  // -hbar(p, 1) Q
+  logic [15:0]        next_cos;
+  logic [15:0]        next_sin;
+  logic [3:0][15:0]   factor_cos;        // one copy for each dot product
+  logic [3:0][15:0]   factor_sin;
+  logic [63:0]        factor_word;       // one copy for each real part
+  logic [63:0]        factor_word_inverted;  // the imaginary parts' copy
+  logic [63:0]        next_word;
   logic               factor_conjugate;
+  logic signed [32:0] bias0;
+  logic signed [32:0] bias1;
+  logic [4:0]         shift0;
+  logic [4:0]         shift1;
   logic [63:0]        next_derotated;
+  logic [3:0]         derotate_drop0;
+  logic [3:0]         derotate_drop1;
+  logic [3:0]         added_drop0;
+  logic [3:0]         added_drop1;
   logic signed [32:0] product0_i;
   logic signed [32:0] product0_q;
   logic signed [32:0] product1_i;
   logic signed [32:0] product1_q;
 
   assign next_derotated = load ? (single_word ? 64'd0 : buffer[read_pointer]) : derotated_operand;
-
-  always_ff @(posedge gated_clk) begin
-    if (advance) begin
-      case (next_phase)
-        2'd0: begin
-          if (phasor_accept && (phasor_index == derotated_symbol)) begin
-            factor_cos <= phasor_cos;
-            factor_sin <= phasor_sin;
-          end else begin
-            factor_cos <= (derotated_symbol == 2'd2) ? phasor2_cos : phasor1_cos;
-            factor_sin <= (derotated_symbol == 2'd2) ? phasor2_sin : phasor1_sin;
-          end
-          factor_word <= next_derotated;
-          factor_conjugate <= 1'b0;
-        end
-        2'd1: begin
-          factor_cos <= phasor1_cos;
-          factor_sin <= phasor1_sin;
-          factor_word <= {average1_i, average1_q, average0_i, average0_q};
-          factor_conjugate <= 1'b1;
-        end
-        default: begin
-          factor_cos <= phasor2_cos;
-          factor_sin <= phasor2_sin;
-          factor_conjugate <= 1'b1;
-        end
-      endcase
-    end
-  end
-
-  complex_multiplier #(
-    .ROUND (14)
-  ) u_multiplier0 (
-    .clk       (gated_clk),
-    .enable    (advance),
-    .conjugate (factor_conjugate),
-    .round     (factor_conjugate),
-    .a_i       (factor_cos),
-    .a_q       (factor_sin),
-    .b_i       (factor_word[31:16]),
-    .b_q       (factor_word[15:0]),
-    .product_i (product0_i),
-    .product_q (product0_q)
-  );
-
-  complex_multiplier #(
-    .ROUND (14)
-  ) u_multiplier1 (
-    .clk       (gated_clk),
-    .enable    (advance),
-    .conjugate (factor_conjugate),
-    .round     (factor_conjugate),
-    .a_i       (factor_cos),
-    .a_q       (factor_sin),
-    .b_i       (factor_word[63:48]),
-    .b_q       (factor_word[47:32]),
-    .product_i (product1_i),
-    .product_q (product1_q)
-  );
-
-  // Each product is used in the cycle after this register takes it.
-  logic signed [32:0] product_held0_i;
-  logic signed [32:0] product_held0_q;
-  logic signed [32:0] product_held1_i;
-  logic signed [32:0] product_held1_q;
-
-  always_ff @(posedge gated_clk) begin
-    if (advance) begin
-      product_held0_i <= product0_i;
-      product_held0_q <= product0_q;
-      product_held1_i <= product1_i;
-      product_held1_q <= product1_q;
-    end
-  end
-
-  // DEROTATION
-  // v = h P >> d(l, q) for the derotated word, and the added word is scaled
-  // to 14 fraction bits and aligned the same way.
-  logic [63:0]        added_held;
-  logic [3:0]         derotate_drop0;
-  logic [3:0]         derotate_drop1;
-  logic [3:0]         added_drop0;
-  logic [3:0]         added_drop1;
-  logic signed [30:0] aligned0_i;
-  logic signed [30:0] aligned0_q;
-  logic signed [30:0] aligned1_i;
-  logic signed [30:0] aligned1_q;
-  logic signed [29:0] base0_i;
-  logic signed [29:0] base0_q;
-  logic signed [29:0] base1_i;
-  logic signed [29:0] base1_q;
-
-  always_ff @(posedge gated_clk) begin
-    if (issue) begin
-      added_held <= added_operand;
-    end
-  end
 
   // The stored partial sum is already aligned to Ex.
   always_ff @(posedge clk) begin
@@ -597,12 +572,170 @@ module weight_gen (
     added_drop1 <= (added_symbol == 2'd1) ? 4'd0 : drop1[0];
   end
 
+  always_comb begin
+    case (next_phase)
+      2'd0: begin
+        if (phasor_accept && (phasor_index == derotated_symbol)) begin
+          next_cos = phasor_cos;
+          next_sin = phasor_sin;
+        end else begin
+          next_cos = (derotated_symbol == 2'd2) ? phasor2_cos : phasor1_cos;
+          next_sin = (derotated_symbol == 2'd2) ? phasor2_sin : phasor1_sin;
+        end
+      end
+      2'd1: begin
+        next_cos = phasor1_cos;
+        next_sin = phasor1_sin;
+      end
+      default: begin
+        next_cos = phasor2_cos;
+        next_sin = phasor2_sin;
+      end
+    endcase
+  end
+
+  always_comb begin
+    case (next_phase)
+      2'd0: begin
+        next_word = next_derotated;
+      end
+      2'd1: begin
+        next_word = {average1_i, average1_q, average0_i, average0_q};
+      end
+      default: begin
+        next_word = factor_word;
+      end
+    endcase
+  end
+
+  // Each operand bit would otherwise drive the partial products of four dot
+  // products (the phasor) or two (the word), which puts a deep buffer tree
+  // in front of every multiplier. Synthesis merges identical registers, so
+  // the copies differ in polarity or in having a reset.
+  always_ff @(posedge engine_clk) begin
+    factor_cos[0] <= next_cos;
+    factor_sin[0] <= next_sin;
+    factor_cos[1] <= ~next_cos;
+    factor_sin[1] <= ~next_sin;
+    factor_word <= next_word;
+    factor_word_inverted <= ~next_word;
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (rst) begin
+      factor_cos[2] <= 16'd0;
+      factor_sin[2] <= 16'd0;
+      factor_cos[3] <= 16'd0;
+      factor_sin[3] <= 16'd0;
+    end else begin
+      factor_cos[2] <= next_cos;
+      factor_sin[2] <= next_sin;
+      factor_cos[3] <= ~next_cos;
+      factor_sin[3] <= ~next_sin;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    case (next_phase)
+      2'd0: begin
+        factor_conjugate <= 1'b0;
+        bias0 <= 33'sd8192 <<< derotate_drop0;
+        bias1 <= 33'sd8192 <<< derotate_drop1;
+        shift0 <= 5'(derotate_drop0);
+        shift1 <= 5'(derotate_drop1);
+      end
+      2'd1: begin
+        factor_conjugate <= 1'b1;
+        bias0 <= 33'sd8192;
+        bias1 <= 33'sd8192;
+        shift0 <= 5'd0;
+        shift1 <= 5'd0;
+      end
+      default: begin
+        factor_conjugate <= 1'b1;
+      end
+    endcase
+  end
+
+  // P h and P conj(hbar): the real part is cos hI -+ sin hQ and the
+  // imaginary part sin hI +- cos hQ.
+  dot_product u_real0 (
+    .clk      (engine_clk),
+    .enable   (1'b1),
+    .subtract (!factor_conjugate),
+    .bias     (bias0),
+    .shift    (shift0),
+    .a1       (factor_cos[0]),
+    .b1       (factor_word[31:16]),
+    .a2       (factor_sin[0]),
+    .b2       (factor_word[15:0]),
+    .result   (product0_i)
+  );
+
+  dot_product u_imaginary0 (
+    .clk      (engine_clk),
+    .enable   (1'b1),
+    .subtract (factor_conjugate),
+    .bias     (bias0),
+    .shift    (shift0),
+    .a1       (~factor_sin[1]),
+    .b1       (~factor_word_inverted[31:16]),
+    .a2       (~factor_cos[1]),
+    .b2       (~factor_word_inverted[15:0]),
+    .result   (product0_q)
+  );
+
+  dot_product u_real1 (
+    .clk      (engine_clk),
+    .enable   (1'b1),
+    .subtract (!factor_conjugate),
+    .bias     (bias1),
+    .shift    (shift1),
+    .a1       (factor_cos[2]),
+    .b1       (factor_word[63:48]),
+    .a2       (factor_sin[2]),
+    .b2       (factor_word[47:32]),
+    .result   (product1_i)
+  );
+
+  dot_product u_imaginary1 (
+    .clk      (engine_clk),
+    .enable   (1'b1),
+    .subtract (factor_conjugate),
+    .bias     (bias1),
+    .shift    (shift1),
+    .a1       (~factor_sin[3]),
+    .b1       (~factor_word_inverted[63:48]),
+    .a2       (~factor_cos[3]),
+    .b2       (~factor_word_inverted[47:32]),
+    .result   (product1_q)
+  );
+
+  // AVERAGE
+  // hbar = sat(rnd(base + v, 14), 16), where the added word is scaled to 14
+  // fraction bits and aligned ahead of the product. The early conjugate
+  // needs -hbar Q with no adder behind the saturation, so a second sum forms
+  // ~t + 2**14, whose shift by 14 is -(t >> 14), and saturation is symmetric.
+  logic [63:0]        added_held;
+  logic signed [31:0] base0_i;
+  logic signed [31:0] base0_q;
+  logic signed [31:0] base1_i;
+  logic signed [31:0] base1_q;
+  logic signed [31:0] total0_i;
+  logic signed [31:0] total0_q;
+  logic signed [31:0] total0_n;
+  logic signed [31:0] total1_i;
+  logic signed [31:0] total1_q;
+  logic signed [31:0] total1_n;
+
   always_ff @(posedge gated_clk) begin
-    if (advance && slot_stage[2]) begin
-      aligned0_i <= 31'(product_held0_i) >>> derotate_drop0;
-      aligned0_q <= 31'(product_held0_q) >>> derotate_drop0;
-      aligned1_i <= 31'(product_held1_i) >>> derotate_drop1;
-      aligned1_q <= 31'(product_held1_q) >>> derotate_drop1;
+    if (issue) begin
+      added_held <= added_operand;
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (slot_stage[1]) begin
       base0_i <= $signed({added_held[31:16], 14'd0}) >>> added_drop0;
       base0_q <= $signed({added_held[15:0], 14'd0}) >>> added_drop0;
       base1_i <= $signed({added_held[63:48], 14'd0}) >>> added_drop1;
@@ -610,95 +743,104 @@ module weight_gen (
     end
   end
 
-  // AVERAGE
-  // hbar = sat(rnd(base + v, 14), 16), the sum and the saturation in
-  // separate cycles. For L = 1 v is zero and hbar = h(p, 0).
-  logic signed [31:0] total0_i;
-  logic signed [31:0] total0_q;
-  logic signed [31:0] total1_i;
-  logic signed [31:0] total1_q;
-
-  always_ff @(posedge gated_clk) begin
-    if (advance && slot_stage[3]) begin
-      total0_i <= 32'(base0_i) + 32'(aligned0_i) + 32'sd8192;
-      total0_q <= 32'(base0_q) + 32'(aligned0_q) + 32'sd8192;
-      total1_i <= 32'(base1_i) + 32'(aligned1_i) + 32'sd8192;
-      total1_q <= 32'(base1_q) + 32'(aligned1_q) + 32'sd8192;
+  always_ff @(posedge engine_clk) begin
+    if (slot_stage[3]) begin
+      total0_i <= base0_i + 32'(product0_i);
+      total0_q <= base0_q + 32'(product0_q);
+      total0_n <= ~base0_q + ~32'(product0_q) + 32'sd16385;
+      total1_i <= base1_i + 32'(product1_i);
+      total1_q <= base1_q + 32'(product1_q);
+      total1_n <= ~base1_q + ~32'(product1_q) + 32'sd16385;
     end
-    if (advance && slot_stage[4]) begin
-      average0_i <= saturate(19'(total0_i >>> 14));
-      average0_q <= saturate(19'(total0_q >>> 14));
-      average1_i <= saturate(19'(total1_i >>> 14));
-      average1_q <= saturate(19'(total1_q >>> 14));
+  end
+
+  logic [63:0] average_word;
+  logic [63:0] first_word;
+
+  assign average_word = {saturate(total1_i), saturate(total1_q), saturate(total0_i), saturate(total0_q)};
+  assign first_word = {saturate(total1_i), saturate(total1_n), saturate(total0_i), saturate(total0_n)};
+
+  always_ff @(posedge engine_clk) begin
+    if (slot_stage[4]) begin
+      average0_i <= saturate(total0_i);
+      average0_q <= saturate(total0_q);
+      average0_conjugate <= saturate(total0_n);
+      average1_i <= saturate(total1_i);
+      average1_q <= saturate(total1_q);
+      average1_conjugate <= saturate(total1_n);
     end
   end
 
   // WEIGHTS
   // w(p, 0, q) is conj(hbar) itself, and w(p, l, q) = sat(rnd(conj(hbar)
   // P(l), 14), 16) comes from the multipliers. The first rank's w(p, 0, q)
-  // leaves as soon as its hbar is there, because it starts the drain. Every
-  // other rank's waits for the previous rank's last weight.
-  logic [63:0] first_word;
+  // leaves as soon as its hbar is there, because it starts the drain, and so
+  // does every rank's for L = 1. Otherwise w(p, 0, q) waits for the previous
+  // rank's last weight, held from the cycle its hbar goes to the multipliers.
   logic [63:0] conjugate_word;
-  logic [63:0] average_word;
   logic [63:0] weight_word;
   logic        first_pending;            // the first rank's w(p, 0, q) is still to go
   logic        early_stage;              // the first rank has taken its early write
 
-  assign first_word = {average1_i, 16'(-average1_q), average0_i, 16'(-average0_q)};
-  assign conjugate_word = {factor_word[63:48], 16'(-factor_word[47:32]), factor_word[31:16], 16'(-factor_word[15:0])};
-  assign average_word = {average1_i, average1_q, average0_i, average0_q};
-  assign weight_word = {saturate(19'(product_held1_i >>> 14)), saturate(19'(product_held1_q >>> 14)),
-                        saturate(19'(product_held0_i >>> 14)), saturate(19'(product_held0_q >>> 14))};
+  assign weight_word = {saturate(32'(product1_i)), saturate(32'(product1_q)),
+                        saturate(32'(product0_i)), saturate(32'(product0_q))};
+
+  always_ff @(posedge engine_clk) begin
+    if (next_phase == 2'd1) begin
+      conjugate_word <= {average1_i, average1_conjugate, average0_i, average0_conjugate};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst || !busy) begin
       first_pending <= 1'b1;
       early_stage <= 1'b0;
     end else if (advance) begin
-      if (slot_stage[5] && !partial_mode) begin
+      if (slot_stage[4] && !partial_mode) begin
         first_pending <= 1'b0;
       end
-      if (slot_stage[5] && !partial_mode && first_pending) begin
+      if (slot_stage[4] && !partial_mode && first_pending) begin
         early_stage <= 1'b1;
-      end else if (slot_stage[8]) begin
+      end else if (slot_stage[9]) begin
         early_stage <= 1'b0;
       end
     end
   end
 
   // OUTPUT BUFFER
-  // Grants come late in the cycle, so a refused write is held in the output
-  // register and the next one in the skid register, and the engine stops a
-  // cycle later.
+  // Two entries, written by the engine and read in order. A grant only moves
+  // the read pointer and the count, because grants come late in the cycle.
+  // The engine holds while both entries are full.
   logic        push;
   logic        push_store;
   logic [63:0] push_data;
   logic [1:0]  push_symbol;
-  logic        out_valid;
-  logic        out_store;
-  logic [63:0] out_data;
-  logic [8:0]  out_rank;
-  logic [1:0]  out_symbol;
-  logic        skid_store;
-  logic [63:0] skid_data;
-  logic [8:0]  skid_rank;
-  logic [1:0]  skid_symbol;
-  logic        out_taken;
-  logic        out_move;
+  logic [8:0]  push_rank;
+  logic [7:0]  push_row;
   logic        push_early;
   logic        push_zero;
   logic        push_one;
   logic        push_two;
-  logic [8:0]  push_rank;
+  logic        out_valid;
+  logic        out_taken;
+  logic [1:0]  out_count;
+  logic [1:0]  next_count;
+  logic        entry_write;              // entry the next push goes to
+  logic        entry_read;               // entry at the output
+  logic [1:0]        entry_store;
+  logic [1:0][63:0]  entry_data;
+  logic [1:0][8:0]   entry_rank;
+  logic [1:0][1:0]   entry_symbol;
+  logic [1:0][7:0]   entry_row;
 
-  assign push_early = slot_stage[5] && (partial_mode || first_pending);
-  assign push_zero = slot_stage[8] && !partial_mode && !early_stage;
-  assign push_one = slot_stage[9] && !partial_mode && (last_symbol != 2'd0);
-  assign push_two = slot_stage[10] && !partial_mode && (last_symbol == 2'd2);
+  assign push_early = slot_stage[4] && (partial_mode || first_pending || (last_symbol == 2'd0));
+  assign push_zero = slot_stage[9] && !partial_mode && !early_stage && (last_symbol != 2'd0);
+  assign push_one = slot_stage[10] && !partial_mode && (last_symbol != 2'd0);
+  assign push_two = slot_stage[11] && !partial_mode && (last_symbol == 2'd2);
   assign push_store = partial_mode;
   assign push = advance && (push_early || push_zero || push_one || push_two);
   assign push_symbol = partial_mode ? 2'd1 : ((push_early || push_zero) ? 2'd0 : (push_one ? 2'd1 : 2'd2));
+  assign push_row = store_row(push_symbol, push_rank);
 
   always_comb begin
     if (partial_mode) begin
@@ -721,69 +863,70 @@ module weight_gen (
     end
   end
 
-  assign out_taken = out_valid && (out_store ? eb_grant : ww_grant);
-  assign out_move = !out_valid || out_taken;
-  assign store_write = out_valid && out_store;
-
-  always_ff @(posedge clk) begin
-    if (rst || !busy) begin
-      out_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else if (out_move) begin
-      out_valid <= skid_valid || push;
-      skid_valid <= 1'b0;
-    end else if (push) begin
-      skid_valid <= 1'b1;
+  always_ff @(posedge gated_clk) begin
+    if (push) begin
+      entry_store[entry_write] <= push_store;
+      entry_data[entry_write] <= push_data;
+      entry_rank[entry_write] <= push_rank;
+      entry_symbol[entry_write] <= push_symbol;
+      entry_row[entry_write] <= push_row;
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (out_move) begin
-      out_store <= skid_valid ? skid_store : push_store;
-      out_data <= skid_valid ? skid_data : push_data;
-      out_rank <= skid_valid ? skid_rank : push_rank;
-      out_symbol <= skid_valid ? skid_symbol : push_symbol;
-    end else if (push) begin
-      skid_store <= push_store;
-      skid_data <= push_data;
-      skid_rank <= push_rank;
-      skid_symbol <= push_symbol;
+  assign out_valid = (out_count != 2'd0);
+  assign store_write = out_valid && entry_store[entry_read];
+  assign out_taken = out_valid && (entry_store[entry_read] ? eb_grant : ww_grant);
+  assign next_count = out_count + 2'(push) - 2'(out_taken);
+
+  always_ff @(posedge clk) begin
+    if (rst || !busy) begin
+      out_count <= 2'd0;
+      entry_write <= 1'b0;
+      entry_read <= 1'b0;
+      advance <= 1'b1;
+    end else begin
+      out_count <= next_count;
+      entry_write <= entry_write ^ push;
+      entry_read <= entry_read ^ out_taken;
+      advance <= (next_count != 2'd2);
     end
   end
 
   // STORE PORTS
-  assign ww_req = out_valid && !out_store;
-  assign ww_bank = out_rank[1:0];
-  assign ww_row = store_row(out_symbol, out_rank);
-  assign ww_wdata = out_data;
-  assign ww_rank = out_rank;
-  assign ww_symbol = out_symbol;
+  assign ww_req = out_valid && !entry_store[entry_read];
+  assign ww_bank = entry_rank[entry_read][1:0];
+  assign ww_row = entry_row[entry_read];
+  assign ww_wdata = entry_data[entry_read];
+  assign ww_rank = entry_rank[entry_read];
+  assign ww_symbol = entry_symbol[entry_read];
 
   assign eb_req = store_write || read_request;
   assign eb_write = store_write;
-  assign eb_bank = store_write ? out_rank[1:0] : read_rank[1:0];
-  assign eb_row = store_write ? store_row(2'd1, out_rank)
+  assign eb_bank = store_write ? entry_rank[entry_read][1:0] : read_rank[1:0];
+  assign eb_row = store_write ? entry_row[entry_read]
                               : store_row((read_added || single_word) ? added_symbol : derotated_symbol, read_rank);
-  assign eb_wdata = out_data;
+  assign eb_wdata = entry_data[entry_read];
 
   // PROGRESS
-  assign take_partial = out_taken && out_store;
-  assign take_last_weight = out_taken && !out_store && (out_symbol == last_symbol);
+  assign take_partial = out_taken && entry_store[entry_read];
+  assign take_last_weight = out_taken && !entry_store[entry_read] && (entry_symbol[entry_read] == last_symbol);
 
-  always_ff @(posedge clk) begin
-    if (rst || clear) begin
-      wg_done <= 10'd0;
-    end else if (take_last_weight) begin
-      wg_done <= wg_done + 10'd1;
-    end
-  end
+  late_counter #(
+    .WIDTH (10)
+  ) u_done_count (
+    .clk   (clk),
+    .clear (rst || clear),
+    .step  (take_last_weight),
+    .count (wg_done)
+  );
 
   // CHECKS
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (check_enable) begin
       assert (!ww_req || scale_valid);
       assert (!phasor_valid || (phasor_index != 2'd0));
       assert (!(read_pending[2] && (fifo_count == 3'(FIFO_WORDS))));
+      assert (!(push && (out_count == 2'd2)));
     end
   end
 

@@ -31,10 +31,11 @@ module wgt_mem
   logic [BANKS-1:0]      read_hit;
   logic [BANKS-1:0]      write_hit;
 
+  // write_hit is ww_grant decoded by bank, formed from the bank's own read hit.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       read_hit[bank] = wl_req & (wl_bank == 2'(bank));
-      write_hit[bank] = ww_grant & (ww_bank == 2'(bank));
+      write_hit[bank] = ww_req & (ww_bank == 2'(bank)) & ~read_hit[bank];
     end
   end
 
@@ -92,6 +93,13 @@ module wgt_mem
 
   always_ff @(posedge clk) begin
     wl_rdata <= gathered;
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert ((|write_hit) == ww_grant);
+    end
   end
 
 endmodule
