@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place cts grt route final gds early flow-vars check-floorplan check-floorplan-bad ir-sources FORCE
+.PHONY: synth floorplan place cts grt route final gds handoff early flow-vars check-floorplan check-floorplan-bad ir-sources FORCE
 
 synth: $(FLOW_RESULTS)/1_2_yosys.v
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -76,6 +76,22 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.st
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
+# HAND-OFF VIEWS
+# Each corner's timing model is written in a session of its own, because with both corners loaded the
+# fast model takes the slow clock-to-output. The model includes the clock pin's insertion delay.
+HANDOFF = $(FLOW_WORK)/handoff
+
+handoff: $(FLOW_RESULTS)/6_final.gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	mv $(FLOW_RESULTS)/langkawi_pdcch_slow.lib $(HANDOFF)/
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mv $(FLOW_RESULTS)/langkawi_pdcch_fast.lib $(HANDOFF)/
+	cp $(FLOW_RESULTS)/langkawi_pdcch.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
+		$(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+
 # The placed database as sign-off reads it before routing.
 early: place
 	signoff run signoff/langkawi_pdcch.toml --early $(FLOW_RESULTS)/3_place.odb
@@ -92,8 +108,9 @@ check-floorplan-bad: place
 		tests/cases/floorplan/signal_on_m9.sh 2>&1 | tee $(FLOW_WORK)/check_floorplan_bad.log
 	grep -q "FAIL routing layers: signals route up to M9" $(FLOW_WORK)/check_floorplan_bad.log
 
+# The feed points of the IR analysis follow the outline, so they are written again whenever it changes.
 ir-sources: floorplan
-	$(OPENROAD) -python -exit -no_splash flow/ir_sources.py $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_WORK)/ir_sources.toml
+	$(OPENROAD) -python -exit -no_splash flow/ir_sources.py $(FLOW_RESULTS)/2_floorplan.odb signoff/ir_sources.toml
 
 # OWN CHECKS
 include scripts/checks.mk
@@ -101,7 +118,7 @@ include scripts/checks.mk
 # CONTINUOUS INTEGRATION
 SIGNOFF_CONFIG = signoff/langkawi_pdcch.toml
 
-.PHONY: ci ci-model ci-rtl ci-flow picture
+.PHONY: ci ci-model ci-rtl ci-flow signoff picture
 
 ci: ci-model ci-rtl ci-flow
 
@@ -119,6 +136,15 @@ ci-flow: place
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
 	$(MAKE) --no-print-directory check-utilization check-vt check-scan check-fourstate
 	$(MAKE) --no-print-directory check-utilization-bad check-vt-bad check-scan-bad check-fourstate-bad
+
+# SIGN-OFF
+# The whole block from this checkout to GDS and the hand-off views, the sign-off command on it, and the
+# project's own checks with their damaged inputs. It takes hours.
+# A missed own check does not stop the sign-off run, and the target fails if either fails.
+signoff: handoff
+	checks=0; $(MAKE) --no-print-directory -k checks checks-bad || checks=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 --record | tee $(FLOW_WORK)/signoff.log; \
+	verdict=$$?; test $$checks = 0 && test $$verdict = 0
 
 # LAYOUT PICTURE
 # runs/layout.png is written by this target from the latest database.

@@ -342,17 +342,17 @@ step after the last RE                                          cycles
 RE register and end of symbol                                   2
 last PRB's estimate and residual term; the estimator shares
 one two-product unit over the three DMRS REs of a PRB           9
-normalization and CORDIC vectoring, two iterations a cycle      10
+normalization and CORDIC vectoring, 1 or 2 iterations a cycle   12
 loop update, error and two gain multiplies                      3
 phasor of the final symbol, CORDIC rotation                     8
 hbar(0) = partial sum + estimate x phasor, round, saturate;
-w(0, 0) = conj(hbar(0)) written to the weight store             7
+w(0, 0) = conj(hbar(0)) written to the weight store             6
 weight taken from the write port into lane 0                    3
-lane multiply, port alignment, sum, shift, round, saturate      7
+lane multiply, port alignment, sum, shift, round, saturate      8
 LLR pack and output register                                    at most 3
 ==============================================================  =======
 
-The bench measures 49 cycles from the last RE to the first beat, against the
+The bench measures 54 cycles from the last RE to the first beat, against the
 62-cycle target. A one-symbol occasion skips the vectoring, loop and rotation
 steps.
 The bound is specified for a CORESET of at least 6 PRBs (the smallest NR CORESET), with

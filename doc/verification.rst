@@ -92,7 +92,8 @@ The opcode of a command is in [127:120].
    * - 0x08
      - HOST_RESET
      - Holds ``host_rst_n`` low for [31:0] cycles of ``host_clk`` (at least
-       4). The next command starts in the first host cycle after it.
+       4). The next command starts in the first host cycle after it. [32]
+       marks a held reset, which must follow a register command.
    * - 0x09
      - FIRST_REG
      - The next register command raises ``reg_req`` in the first
@@ -102,11 +103,18 @@ The opcode of a command is in [127:120].
      - DONE
      - Waits for the RE queue and every expected beat, watches 500 more
        cycles for stray beats, prints the figures and ends the run.
+   * - 0x0b
+     - TEST_MODE
+     - Drives ``test_mode`` with [0] from the next ``clk`` edge. Cases
+       change it only while both reset pins are high.
 
 A register command that is directly followed by HOST_RESET is cut by that
 reset two host cycles after ``reg_req`` rises, whether or not it has been
 acknowledged. Its read data is not checked, and the case must not depend on
-whether it took effect.
+whether it took effect. A held reset instead falls in the host cycle after
+``reg_ack`` is seen high, with ``reg_req`` still high, and ``reg_req`` falls
+one host cycle before the release. That access is complete, so its read data
+is checked.
 
 .. list-table::
    :header-rows: 1
@@ -156,11 +164,15 @@ Runs
    * - ``+test=host_reset``
      - ``host_rst_n`` alone during an access and during an occasion, which
        must finish unharmed, and an access in the first host cycle after.
+       Three held resets, one with ``test_mode`` at 0 and two with it at 1,
+       in which ``reg_ack`` must fall while ``reg_req`` is still high.
    * - ``+test=extremes``
      - Exponents 0 and 15 with the ports differing, inputs at full scale,
        LLR saturation, a negative LLR shift, a shift above 47 and zero input.
        Phase steps of +0.2 and -0.35 turn a symbol, with FREQ written to
        match, put theta(1) and theta(2) in all four quadrants of the phasor.
+       Slot 100 and then slot 2 move the position reference by more than
+       1120 symbols each way, the first with N = 2.
    * - ``+test=protocol``
      - Early ``re_sos``, ``re_first`` during RECEIVE, a late ``re_sos``, more
        symbols than configured, REs while nothing is armed, and the STATUS
@@ -196,6 +208,8 @@ Checks at the ports
   the core is in reset and for two cycles after ``rst_n`` rises.
 * ``reg_ack`` is low while ``host_rst_n`` is low and for two host cycles
   after it rises, and ``reg_rdata`` keeps its value during the host reset.
+  The same allowance of three edges is kept with ``test_mode`` at 1, where
+  the pin reaches the logic without the synchronizer.
 * ``reg_ack`` rises only while ``reg_req`` is high and falls only after
   ``reg_req`` has fallen, and ``reg_rdata`` stays unchanged while ``reg_ack``
   is high. After an access cut by a host reset, an acknowledge without a
@@ -274,35 +288,58 @@ Mutants without a test
 ----------------------
 
 These survivors of the mutants check change nothing that a test at the ports
-can see, so we answer them with no test.
+or the registers can see, so we answer them with no test. Most guard against
+a case that the design's own pacing rules out, or only save power.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 30 32 38
 
    * - mutant
      - what it changes
      - why the ports do not show it
-   * - ``drain_seq``: lane clock enable stuck at 1
-     - the lanes are clocked while idle
+   * - ``drain_seq``: weight check of the odd RE stuck at 1 (one lane)
+     - the odd RE of a word that straddles two PRBs goes without waiting for
+       the next PRB's weight
+     - rank 1's weight reaches the hold register a cycle before the first
+       straddling word needs it, and every later rank earlier still, because
+       the generator forms a rank every 3 cycles and the lane uses one every 9.
+       No input order or stall delays those writes
+   * - ``drain_seq``: ``~next_valid_q`` of the current-weight read at a shift
+       inverted
+     - a shift reads the new current weight again although it is held, and a
+       needed read comes one cycle later
+     - the read returns the same word, and the next weight is needed at least
+       four words later. The only read that the unchanged design makes there
+       is of the target after the final symbol, which is never used
+   * - ``ctrl_regs``: third stage of the PRB count's last-word flag inverted
+     - the armed set's PRB count is flagged ready about 12 cycles early
+     - the start also waits for the first symbol's scrambling sequence, which
+       takes at least 25 cycles after the arm, and the count is done by then
+   * - ``wgt_mem``: reset value of bank 3's enable stuck at 1
+     - bank 3 is enabled while the core is in reset
+     - the read gather takes only requested reads, and every weight is
+       written in its occasion before a lane reads it
+   * - ``weight_gen``: ``count[1]`` stuck at 1 in the partial-sum counter's
+       count + 2
+     - the count is wrong after two partial sums written in consecutive
+       cycles
+     - partial sums leave the engine 3 cycles apart, and the estimator holds
+       a bank of the estimate store for one cycle at a time, so two are never
+       written back to back
+   * - top: ``port_rst`` stuck at 1 in the lane clock gate's enable
+     - the lanes are clocked in every cycle
      - idle lanes only shift their cleared valid bits
-   * - ``wgt_mem``: enable of bank 3 stuck at 1
-     - the bank reads while idle
-     - the read gather takes only requested reads
-   * - ``ctrl_regs``: first stage of the PRB count's last-word flag inverted
-     - the armed set's PRB count is flagged ready about 9 cycles early
-     - the start also waits for the first symbol's scrambling sequence,
-       which takes at least 25 cycles after the arm, and the count is done
-       by then
+   * - ``drain_seq``: ``lanes_on_q`` stuck at 1
+     - the lanes are clocked in every cycle
+     - as above
    * - ``intake``: odd half of the data word loaded in every cycle
      - the unused half of a symbol's half-full last word
      - that half never reaches an LLR
-   * - ``weight_gen``: last-weight condition stuck at 0
-     - the generator stays busy after its last weight until the next
-       occasion starts
-     - it only keeps its clock gate open and issues nothing more
-   * - ``llr_pack``: start condition of ``drain_first`` inverted
-     - STATUS.state turns from FINISH to DRAIN one cycle earlier, in the
-       cycle the first beat is offered
-     - a register read passes two synchronizers and cannot be aimed at
-       one core cycle
+   * - ``dmrs_est``: port 1 alignment of the residual term loaded in every
+       cycle
+     - the alignment follows the current symbol instead of being held from
+       the PRB's last DMRS RE
+     - the symbol cannot change in the two cycles before the term uses it,
+       because DMRS REs are at least four REs apart and an occasion start
+       clears the terms in flight

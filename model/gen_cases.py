@@ -170,9 +170,12 @@ class CaseBuilder:
         self.cycles += cycles + 2
         return result["drop"]
 
-    def host_reset(self, cycles=6):
-        self._emit(lm.encode_plain(lm.OP_HOST_RESET, cycles))
+    def host_reset(self, cycles=6, held=False):
+        self._emit(lm.encode_host_reset(cycles, held))
         self.cycles += (cycles + 2) * 4.5
+
+    def test_mode(self, value):
+        self._emit(lm.encode_plain(lm.OP_TEST_MODE, int(value)))
 
     def first_reg(self):
         self._emit(lm.encode_plain(lm.OP_FIRST_REG))
@@ -539,6 +542,22 @@ def case_host_reset(b):
     b.llr_wait()
     b.read_status()
     b.read_loop()
+
+    # acknowledged accesses whose reg_req is still high when the reset falls
+    b.write(lm.LOOP_GAIN, 0x08005000)
+    b.host_reset(6, held=True)
+    b.first_reg()
+    b.read(lm.LOOP_GAIN)
+    b.test_mode(True)
+    b.write(lm.LOOP_GAIN, second[lm.LOOP_GAIN])
+    b.host_reset(5, held=True)
+    b.first_reg()
+    b.read(lm.LOOP_GAIN)
+    b.host_reset(4, held=True)
+    b.first_reg()
+    b.read(lm.CARRIER)
+    b.test_mode(False)
+    b.read_status()
     b.done()
 
     b.note("host_rst_n alone, on an 80-PRB carrier. The first reset is pulsed while a 3-symbol occasion")
@@ -547,6 +566,10 @@ def case_host_reset(b):
     b.note("after reg_req rises and issued again in the first host cycle after. The occasion must drain")
     b.note("unharmed. During the drain of a second occasion a write that leaves LLR_SCALE as it is gets")
     b.note("cut by a third reset, and STATUS is read in the first host cycle after it.")
+    b.note("Three more resets fall after an access has been acknowledged, while reg_req is still high, one")
+    b.note("with test_mode at 0 and two with test_mode at 1, where the pin acts without the synchronizer.")
+    b.note("reg_ack must fall although reg_req stays high, and a read in the first host cycle after each")
+    b.note("reset shows that the access was carried out once.")
 
 
 def saturated_symbols(rng, registers, exps):
@@ -640,6 +663,18 @@ def case_extremes(b):
                                       rng.random(), -0.35),
                   0xA666))
     plans = [plan + (None,) for plan in plans] + steps
+
+    # Slots above 79 are used as written, so the position reference can step by more than a frame.
+    registers = lm.config_registers(symbols=2, start=5, slot=100, nid=0x0707, prbs=8, crb_start=3, coreset=[2, 5])
+    plans.append(("slot 100 with FREQ written as 0x0123, and two PRBs (N = 2), so that a data word holds"
+                  " the last RE of one PRB and the first of the other",
+                  registers, occasion(b, registers, channel, [(2, 2), (2, 3)], (12000, 12000), 25.0, rng.random(),
+                                      0.004),
+                  0x0123))
+    registers = lm.config_registers(symbols=1, start=0, slot=2, nid=0x0708, prbs=8, coreset=range(8))
+    plans.append(("slot 2 right after slot 100, so the position reference steps back by more than 1120 symbols",
+                  registers, occasion(b, registers, channel, [(2, 2)], (12000, 12000), 25.0, rng.random(), 0.0),
+                  None))
 
     b.note("Arithmetic extremes, one occasion each:")
     for text, registers, symbols, frequency in plans:

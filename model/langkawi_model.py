@@ -581,8 +581,10 @@ OP_CORE_RESET = 0x07
 OP_HOST_RESET = 0x08
 OP_FIRST_REG = 0x09
 OP_DONE = 0x0A
+OP_TEST_MODE = 0x0B
 
 NO_TAG = 0xFF
+HOST_RESET_HELD = 1 << 32      # the reset falls after the acknowledge, with reg_req still high
 SETTLE_CYCLES = 200
 COMMAND_TERMINATOR = (1 << 128) - 1
 BEAT_TERMINATOR = (1 << 64) - 1
@@ -612,6 +614,10 @@ def encode_re(re, sos=False, first=False, mark=False, exps=(0, 0)):
 
 def encode_plain(opcode, value=0, tag=0):
     return (opcode << 120) | ((tag & 0xFF) << 40) | (value & 0xFFFFFFFF)
+
+
+def encode_host_reset(cycles, held=False):
+    return encode_plain(OP_HOST_RESET, cycles) | (HOST_RESET_HELD if held else 0)
 
 
 def decode_re(word):
@@ -669,6 +675,7 @@ class CommandModel:
             OP_HOST_RESET: self._host_reset,
             OP_FIRST_REG: lambda word, result: None,
             OP_DONE: lambda word, result: self.finish(),
+            OP_TEST_MODE: lambda word, result: None,
         }
         if opcode not in handlers:
             raise ValueError("unknown opcode 0x%02x" % opcode)
@@ -724,7 +731,12 @@ class CommandModel:
 
     def _host_reset(self, word, result):
         # The bench cuts a register command that is followed by HOST_RESET,
-        # and such a write may or may not take effect.
+        # and such a write may or may not take effect. A held reset comes
+        # after the acknowledge, so its access is complete.
+        if word & HOST_RESET_HELD:
+            if self.previous_op not in (OP_REG_WRITE, OP_REG_READ):
+                raise ValueError("a held HOST_RESET must follow a register command")
+            return
         if self.previous_op == OP_REG_WRITE and self.last_write_changed:
             raise TimingError("a write cut by a host reset must leave the registers as they are")
 

@@ -1,4 +1,4 @@
-include = "signoff/langkawi_pdcch.limits.toml"
+include = ["signoff/langkawi_pdcch.limits.toml", "signoff/ir_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -64,6 +64,12 @@ input_ns = [0.0, 0.452]
 output_ns = [0.0, 0.452]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
+
+# IR DROP
+# The drop is judged at the slow corner, fed at the chip grid's vias in signoff/ir_sources.toml.
+[power]
+corner = "SS"
+mode = "func"
 
 # CROSSINGS
 [[crossing]]

@@ -30,6 +30,7 @@ module langkawi_pdcch_tb;
   localparam logic [7:0] OP_HOST_RESET = 8'h08;
   localparam logic [7:0] OP_FIRST_REG = 8'h09;
   localparam logic [7:0] OP_DONE = 8'h0a;
+  localparam logic [7:0] OP_TEST_MODE = 8'h0b;
 
   localparam logic [7:0] NO_TAG = 8'hff;
 
@@ -209,7 +210,7 @@ module langkawi_pdcch_tb;
       fail("cmd.hex was not read as written");
     for (int index = 0; index < command_count; index++) begin
       opcode = commands[index][127:120];
-      if (opcode < OP_REG_WRITE || opcode > OP_DONE)
+      if (opcode < OP_REG_WRITE || opcode > OP_TEST_MODE)
         fail($sformatf("cmd.hex line %0d: unknown opcode 0x%02h", index + 1, opcode));
     end
 
@@ -515,6 +516,12 @@ module langkawi_pdcch_tb;
     reg_req = 1'b1;
   endtask
 
+  function automatic void check_read(input logic [127:0] word, input logic [31:0] data);
+    if (word[127:120] == OP_REG_READ && (data & word[95:64]) != (word[31:0] & word[95:64]))
+      fail($sformatf("cmd.hex line %0d: register 0x%02h read %08h, expected %08h under mask %08h", command_line,
+                     word[39:32], data, word[31:0], word[95:64]));
+  endfunction
+
   task automatic register_access(input logic [127:0] word);
     logic [31:0] data;
     raise_request(word);
@@ -529,9 +536,7 @@ module langkawi_pdcch_tb;
       @(posedge host_clk);
     while (reg_ack);
     last_host_cycle = cycle;
-    if (word[127:120] == OP_REG_READ && (data & word[95:64]) != (word[31:0] & word[95:64]))
-      fail($sformatf("cmd.hex line %0d: register 0x%02h read %08h, expected %08h under mask %08h", command_line,
-                     word[39:32], data, word[31:0], word[95:64]));
+    check_read(word, data);
   endtask
 
   // RESETS
@@ -553,16 +558,22 @@ module langkawi_pdcch_tb;
       dropped[tag] = 1'b1;
   endtask
 
-  task automatic host_reset(input int unsigned cycles);
+  // With held set, reg_req stays high into the reset and falls one host cycle before the release.
+  task automatic host_reset(input int unsigned cycles, input bit held);
     if (cycles < MIN_RESET_CYCLES)
       fail($sformatf("HOST_RESET of %0d cycles, under the minimum of %0d", cycles, MIN_RESET_CYCLES));
     @(posedge host_clk);
     #(DRIVE_DELAY_NS);
     host_rst_n = 1'b0;
-    reg_req = 1'b0;
-    repeat (cycles) begin
+    if (!held)
+      reg_req = 1'b0;
+    for (int edge_count = 1; edge_count <= cycles; edge_count++) begin
       @(posedge host_clk);
       last_command_cycle = cycle;
+      if (held && edge_count == cycles - 1) begin
+        #(DRIVE_DELAY_NS);
+        reg_req = 1'b0;
+      end
     end
     #(DRIVE_DELAY_NS);
     host_rst_n = 1'b1;
@@ -575,7 +586,19 @@ module langkawi_pdcch_tb;
     raise_request(word);
     interrupted_accesses++;
     @(posedge host_clk);
-    host_reset(cycles);
+    host_reset(cycles, 1'b0);
+  endtask
+
+  // A held HOST_RESET falls in the host cycle after reg_ack is seen high, before reg_req is lowered. The
+  // access is complete, so its read data is checked.
+  task automatic acknowledged_access(input logic [127:0] word, input int unsigned cycles);
+    raise_request(word);
+    do
+      @(posedge host_clk);
+    while (!reg_ack);
+    last_host_cycle = cycle;
+    check_read(word, reg_rdata);
+    host_reset(cycles, 1'b1);
   endtask
 
   // COMMANDS
@@ -650,7 +673,10 @@ module langkawi_pdcch_tb;
       case (word[127:120])
         OP_REG_WRITE, OP_REG_READ: begin
           if (index + 1 < command_count && commands[index + 1][127:120] == OP_HOST_RESET) begin
-            interrupted_access(word, commands[index + 1][31:0]);
+            if (commands[index + 1][32])
+              acknowledged_access(word, commands[index + 1][31:0]);
+            else
+              interrupted_access(word, commands[index + 1][31:0]);
             index++;
           end else begin
             register_access(word);
@@ -685,14 +711,23 @@ module langkawi_pdcch_tb;
         OP_CORE_RESET:
           core_reset(word[31:0], word[47:40]);
 
-        OP_HOST_RESET:
-          host_reset(word[31:0]);
+        OP_HOST_RESET: begin
+          if (word[32])
+            fail($sformatf("cmd.hex line %0d: a held HOST_RESET must follow a register command", index + 1));
+          host_reset(word[31:0], 1'b0);
+        end
 
         OP_FIRST_REG:
           first_reg = 1'b1;
 
         OP_DONE:
           finish_run();
+
+        OP_TEST_MODE: begin
+          @(posedge clk);
+          #(DRIVE_DELAY_NS);
+          test_mode = word[0];
+        end
 
         default:
           fail($sformatf("cmd.hex line %0d: unknown opcode 0x%02h", index + 1, word[127:120]));
