@@ -31,6 +31,8 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 904.2
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_keep.tcl
+export SYNTH_OPT_HIER = 1
 
 # CONSTRAINTS
 # Synthesis takes only the clock period, so the constraints first count at the floorplan. SDC_FILE is

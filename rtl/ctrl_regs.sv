@@ -352,10 +352,13 @@ module ctrl_regs
   end
 
   // The weight generator has its own copies, which can be placed beside it and keep its decode off the
-  // shared nets. They have no reset, because every occasion start loads them before the generator leaves
-  // its idle state, and that also keeps synthesis from merging them back into the active set.
+  // shared nets. They are reset because the generator's idle decode reads them in the cycles after an
+  // occasion start, before the new values arrive, and an unknown there would spread into its state.
   always_ff @(posedge clk) begin
-    if (occ_start) begin
+    if (rst) begin
+      wg_symbols <= 2'd1;
+      wg_prbs <= 9'd0;
+    end else if (occ_start) begin
       wg_symbols <= symbols_a;
       wg_prbs <= prbs_a;
     end
