@@ -435,8 +435,8 @@ Data flow runs west to east: RE pins on the west edge, LLR pins on the east.
   macros. The core height is the larger of the macro stack (two 84 um rows and
   a central channel of at least 20 um) and the height that gives a 1.6:1
   core, rounded up to the row grid, and the width follows from the area. The
-  central channel takes the difference. The outline is provisional until RTL
-  freeze.
+  central channel takes the difference. The outline was fixed at RTL freeze
+  (see Main sizes).
 * Signals route on M1 to M7. Power uses M1 and M2 rails, M5 and M6 straps (M5
   over the macros to reach their M4 supply pins), sparse M7 straps that join
   M6 to M8, and an M8 and M9 mesh. The block's supply pins are the M9 straps.
@@ -448,10 +448,28 @@ Main sizes
 
 * Macros: 14 x 16.72 x 84 um plus 8 x 16.72 x 42 um, about 25,280 um2.
 * Core height: at least 84 + 20 + 84 = 188 um, on the 0.27 um row grid.
-* Core area at 52%: (cells + 25,280 um2) / 0.52. With 7,400 to 8,000 um2 of
-  cells this is 62,800 to 64,000 um2, so a 1.6:1 core is about 198 x 317 um
-  to 200 x 320 um and the central channel is about 30 um. The final figure is
-  fixed at RTL freeze from the scan netlist.
+* Core area at 52%: (cells + 25,280 um2) / 0.52. The plan's estimate of 7,400
+  to 8,000 um2 of cells gave a core of about 200 x 320 um. The RTL as built
+  has about 96,600 cells, and its scan netlist 12,794 um2 of cells with taps.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL was frozen at commit bfe61e5. Setup had closed through the clock tree
+with the arithmetic units mapped as modules of their own (runs/r05), and that
+commit fixes the last fault that a run had found, an unknown state in the
+four-state run. The outline is fixed from its scan netlist at 52%
+utilization:
+
+==================  =====================  ==========
+outline             width x height (um)    area (um2)
+==================  =====================  ==========
+core                340.74 x 214.92        73,232
+die                 342.90 x 217.08        74,437
+==================  =====================  ==========
+
+The core is 1.585:1, and the central channel between the macro rows is
+46.9 um. Later changes to the RTL go through an ECO.
 
 Verification
 ------------

@@ -46,10 +46,11 @@ export FLOORPLAN_PLAN = $(WORK_HOME)/floorplan.json
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_ASPECT = 1.6
 
-# Sizes are in um. The outline is derived on every run until RTL freeze, when its width and height
-# are written here. LANE_SHARE is the part of the width beside the macros that goes to the lanes.
-export CORE_WIDTH =
-export CORE_HEIGHT =
+# Sizes are in um. The outline was derived from 52% utilization of the scan netlist's cells and the
+# macros, and fixed here at RTL freeze. LANE_SHARE is the part of the width beside the macros that goes
+# to the lanes.
+export CORE_WIDTH = 340.74
+export CORE_HEIGHT = 214.92
 export MACRO_CHANNEL = 14
 export CENTRAL_CHANNEL = 20
 export LANE_SHARE = 0.4
@@ -72,9 +73,12 @@ export SCAN_CHAINS = $(WORK_HOME)/scan_chains.json
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 
 # CLOCK TREE
-# An SLVT BUFx12f tree gives about 75 ps less insertion than the stock LVT BUFx24 one, and the
-# insertion cap binds.
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+# BUFx12f in SLVT is the fastest stage of the kit's clock buffers here (BUFx24 added about 30 ps over
+# the tree). Leaf clusters of at most 30 registers within 40 um take a level off the register tree
+# and keep a leaf from spanning two macro channels. Dummy loads are left out because they only slow
+# the light leaves.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_SL \
+	-sink_clustering_size 30 -sink_clustering_max_diameter 40 -dont_use_dummy_load
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
