@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place cts grt route final gds handoff early flow-vars check-floorplan check-floorplan-bad ir-sources FORCE
+.PHONY: synth floorplan place place-repair cts grt route final gds handoff early flow-vars check-floorplan check-floorplan-bad ir-sources FORCE
 
 synth: $(FLOW_RESULTS)/1_2_yosys.v
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -60,6 +60,11 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/floo
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.stamp
 	$(ORFS) do-place
+
+# Placed timing after setup repair, for the record only. The clock tree starts from 3_place.odb and
+# repairs again after the tree.
+place-repair: $(FLOW_RESULTS)/3_place.odb
+	$(ORFS) do-3_6_place_repair_timing
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.stamp
 	$(ORFS) do-cts
