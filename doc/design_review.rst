@@ -82,7 +82,8 @@ and the sign-off command.
      - serious
      - Every port has a delay or a bound in every mode.
      - ``signoff run --early`` in both modes in CI; the flow's
-       unconstrained-endpoint check
+       unconstrained-endpoint check; the whole sign-off run of R06 in both
+       modes (sdc, constrained, slack)
    * - R9
      - The macro stack (84 + 17 + 84 um) with the 14 um row rule needs a
        199 um core, but 52% utilization gave 198.3 um.
@@ -91,7 +92,8 @@ and the sign-off command.
        core height is the larger of the stack and the 1.6:1 height, and the
        width follows from the area.
      - floorplan check in CI (macro edges, core height, ratio); the tap rule
-       of ``signoff run --early``
+       of ``signoff run --early``; the outline fixed at RTL freeze and
+       checked by ``check-utilization`` in R06
    * - R10
      - M6 and M8 are both horizontal, so the M5/M6 grid and the M8/M9 mesh
        meet only where straps happen to overlap. The IR source pitch was
@@ -99,13 +101,15 @@ and the sign-off command.
      - serious
      - Sparse M7 straps join M6 and M8 with the kit's cut pitches. Sources sit
        where the M9 straps cross a 25 um grid.
-     - sign-off grid and ir checks at the first full pass
+     - the grid and ir checks of the sign-off run of R06, at the slow corner
+       with the specification's macro powers
    * - R11
      - 12 um pin channels leave 8 um rows without taps, and R0/MY alone put
        the south row's read pins 47 to 84 um from the central channel.
      - minor
      - Channels are at least 14 um, and the south row is mirrored.
-     - floorplan check in CI; tap rule
+     - floorplan check in CI; tap rule in ``--early`` and in the placement
+       check of the sign-off run of R06
    * - R12
      - The Gold sequence's c_init needs the slot number and the symbol in the
        slot, which the control set lacked.

@@ -13,6 +13,18 @@ R01   lane count, both counts    synthesis   --        --        --        --   
 R02   first full placement       placement   -316.6    -805.8    --        --          --     38,274
 R03   clean-checkout placement   placement   -331.8    -98.8     --        --          --     38,176
 R03   first clock tree           clock tree  -261.5    -153.1    not run   --          --     --
+R04   retimed RTL, flat mapping  placement   -159.2    -38.6     --        --          --     --
+R04   same                       clock tree  -119.1    -31.9     repaired  --          --     --
+R05   arithmetic as modules      placement   -75.1     -1.6      --        --          --     --
+R05   same                       clock tree  +0.0      0.0       repaired  --          --     --
+R06   frozen RTL                 placement   -77.3     -0.4      --        --          --     --
+R06   same, after place-repair   placement   +0.2      0.0       --        --          --     38,373
+R06   same                       clock tree  +0.1      0.0       repaired  --          --     --
+R06   same                       global rt.  -12.7     -0.05     repaired  0           --     --
+R06   same, sign-off             routed      -23.2     -0.11     -8.6 FF   0           4      38,558
 ====  =========================  ==========  ========  ========  ========  ==========  =====  ==========
 
-No run has reached global routing yet, so there is no overflow or DRC figure.
+Area in the R06 sign-off row is the standard-cell area of the sign-off
+command plus the macros. Its DRC column counts the router's markers, the
+KLayout deck having passed. The sign-off figures of R06 are in
+``runs/signoff.csv``.

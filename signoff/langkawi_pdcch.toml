@@ -87,9 +87,3 @@ scheme = "reset"
 from = ["rst_n", "host_rst_n"]
 modes = ["func"]
 reason = "reset pins, each through reset_sync in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "host_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so that the pins control reset in test"

@@ -8,33 +8,45 @@ loop, combines both ports and sends 8-bit QPSK LLRs to the polar decoder. It
 is one flat ASAP7 block with 22 SRAM macros, clocked at 1105.92 MHz, built
 from SystemVerilog with OpenROAD-flow-scripts.
 
-![Placed layout](runs/layout.png)
+![Routed layout, cells coloured by unit](runs/layout.png)
 
-**Status: not signed off.** The design is at full size and passes its bench,
-coverage and mutant checks on the RTL. Timing is not closed, the clock tree
-misses its insertion and skew targets, and no routed database exists yet, so
-`signoff` has only been run on the RTL and, with `--early`, on the placed
-database. The open items are listed below and in `signoff/pending`. The RTL is
-not frozen.
+**Status: not signed off.** The RTL is frozen (commit bfe61e5) and the outline
+is fixed at 340.74 x 214.92 um of core (die 342.90 x 217.08 um). The block has
+been built from synthesis to GDS (run R06) and `signoff` has run on it in
+full, in both modes at SS, TT and FF. It passed 21 checks, among them
+equivalence, gate simulation, LVS, DRC, the power grid and IR drop. It failed
+routing (four M4 spacing markers at the stacked 256x64 macros), clocks (port
+skew and clock slew at TT) and electrical (slew at 28 pins, unbuffered
+scan_out ports), and setup (-23.2 ps), hold (-8.6 ps at FF) and the mutant bar
+stay open. Clock insertion is 386.9 ps against 350 ps. No ECO has run on the
+routed database yet. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
+Figures are at the slow corner (SS, 0.63 V, 100 C) unless stated. The flow
+run is R06 (`runs/r06_first_full_pass.rst`), built from the frozen RTL with
+the flow of commit f20c9d0, and its sign-off figures are in
+`runs/signoff.csv`.
+
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| first LLR after the last RE | at most 62 cycles | 50 cycles | bench `workload`, d7988b4 | met |
-| lanes x drain cycles, full CORESET | at most 7,200 | 1 x 7,127 | bench `workload`, d7988b4 | met |
-| bench runs on RTL | all pass | 9 of 9 | `signoff --only bench`, d7988b4 | met |
-| coverage, lines and branches | at least 90% | 99.5%, 99.2% | `signoff --only coverage`, d7988b4 | met |
-| mutants caught | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants`, d7988b4 | met |
-| cells | about 48,000 (limit 96,000, synthesis 1.5 x) | 89,123 | synthesis, runs/r01 | above the estimate |
-| setup at 1105.92 MHz, SS | closed | -331.8 ps at placement, -261.5 ps after the first tree | runs/r03 | open |
-| hold, SS and FF | closed | not measured | | open |
-| clock insertion delay | at most 350 ps | 632.6 ps | `check-clock`, runs/r03 | open |
-| clock skew | at most 80 ps | 232.0 ps | `check-clock`, runs/r03 | open |
-| hold buffers | under 10% of cell area | 6.85% on the first tree, before hold repair at the fast corner | `check-hold-buffers`, runs/r03 | open |
-| SLVT share | at most 28% of cells | 12.4% at placement | `check-vt`, runs/r03 | met so far |
-| static IR drop | at most 3% per rail | not measured | | open |
-| utilization at floorplan | 52%, about 1.6:1 | 52.5% with taps, core 336.04 x 210.60 um (1.596:1) | `check-utilization`, runs/r03 | provisional until RTL freeze |
+| first LLR after the last RE | at most 62 cycles | 54 cycles | bench `workload`, bfe61e5 | met |
+| lanes x drain cycles, full CORESET | at most 7,200 | 1 x 7,127 | bench `workload`, bfe61e5 | met |
+| bench runs on RTL and both netlists | all pass | 9 of 9; gatesim 18 of 18 | `signoff`, R06 | met |
+| coverage, lines and branches | at least 90% | 99.9%, 99.6% | `signoff`, R06 | met |
+| mutants caught | 26 of 30, 14 of 20 | 23 of 30, 18 of 20 | `signoff`, R06 | open |
+| cells | about 48,000 (limit 1.5 x 96,000 synthesized) | 96,570 synthesized, 100,624 placed | `signoff`, R06 | above the estimate |
+| setup, placed, after repair | within 5% of 904.2 ps | -77.3 ps, +0.2 ps after `make place-repair` | R06 | met |
+| setup at 1105.92 MHz, routed | closed | -23.2 ps (8 endpoints); TT +190.1, FF +236.8 | `signoff`, R06 | open |
+| hold, SS and FF | closed | -0.3 ps at SS, -8.6 ps at FF (scan input) | `signoff`, R06 | open |
+| clock insertion delay | at most 350 ps | 386.9 ps routed (388.8 ps after the tree) | `check-clock`, R06 | open |
+| clock skew | at most 80 ps | 111.0 ps routed (79.5 ps after the tree) | `check-clock`, R06 | open |
+| hold buffers | under 10% of cell area | 2.36% | `check-hold-buffers`, R06 | met |
+| SLVT share | at most 28% of cells | 20.0% | `check-vt`, R06 | met |
+| static IR drop | at most 3% per rail | 2.30% (14.5 mV) | `signoff` ir, R06 | met |
+| utilization at floorplan | 52%, about 1.6:1 | 52.4%, core 340.74 x 214.92 um (1.585:1) | `check-utilization`, R06 | met |
+| routing | no overflow, no marker | no overflow; 4 router markers | `signoff` routing, R06 | open |
+| DRC and LVS | clean | clean (DRC on 154 of 770 windows; SRAMs as black boxes) | `signoff`, R06 | met |
 
 ## Tools
 
@@ -52,7 +64,10 @@ its own:
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants on the RTL; the model's self-checks; the flow through global placement; `signoff --early` on the placed database; the floorplan and scan check, and its failure on a bad input |
-| `make synth`, `make floorplan`, `make place`, `make cts` | flow stages; each saves its database under `build/flow`, and a stage reruns when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | flow stages; each saves its database under `build/flow`, and a stage reruns when the content of its inputs changes |
+| `make place-repair` | the placed database with setup repaired, for the record of placed timing |
+| `make handoff` | GDS, LEF abstract, a timing model for each corner with the clock pin's insertion delay, netlist, SPEF and SDC in `build/flow/handoff` |
+| `make signoff` | the whole block from this checkout to GDS and the hand-off views, `signoff` on it (its figures go to `runs/signoff.csv`) and the project's own checks; it takes hours |
 | `make check-*` | the project's own checks of targets that `signoff` does not measure |
 | `python3 model/gen_cases.py` | writes the bench cases in `tests/cases` again |
 
