@@ -249,6 +249,11 @@ rises           released on edge 2, high at the         leaves reset on edge 3
 A port is therefore low in every cycle in which the logic behind it is in
 reset. A reset pin must stay low for at least 4 cycles of its clock.
 
+At power-up both pins must be low, and ``rst_n`` may rise only after
+``host_rst_n`` has been low for at least 4 cycles of ``host_clk``. The core
+samples the host side's request register, which holds no defined value until
+the host reset has acted.
+
 ``rst_n`` (core)
    While the core is in reset, ``re_ready``, ``llr_valid``, ``llr_last`` and
    ``llr_half`` are low and every core register is at its reset value. An
