@@ -81,6 +81,34 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.st
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
+# ECO
+# The ECO repairs the routed database of the frozen design and hands it to the flow's final stage as a
+# variant of its own, which extracts it, writes its DEF and netlist and streams its GDS as for the
+# frozen design.
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/eco
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/eco
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/base
+
+.PHONY: eco
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	ECO_START_DB=$(abspath $(FLOW_RESULTS)/6_final.odb) \
+	ECO_START_SDC=$(abspath $(FLOW_RESULTS)/6_final.sdc) \
+	ECO_START_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) \
+	ECO_START_DRC=$(abspath $(FLOW_REPORTS)/5_route_drc.rpt) \
+	ECO_DB=$(abspath $@) \
+	ECO_DRC=$(abspath $(ECO_REPORTS)/6_0_eco_drc.rpt) \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds
+
 # HAND-OFF VIEWS
 # Each corner's timing model is written in a session of its own, because with both corners loaded the
 # fast model takes the slow clock-to-output. The model includes the clock pin's insertion delay.

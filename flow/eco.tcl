@@ -1,0 +1,216 @@
+foreach name {ECO_START_DB ECO_START_SDC ECO_START_SPEF ECO_START_DRC ECO_DB ECO_DRC} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "eco.tcl: $name is not set"
+  }
+}
+foreach path [list $::env(ECO_START_DB) $::env(ECO_START_SDC) $::env(ECO_START_SPEF) $::env(ECO_START_DRC)] {
+  if {![file exists $path]} {
+    error "eco.tcl: $path does not exist"
+  }
+}
+
+# LIBRARIES AND DATABASE
+source $::env(PLATFORM_TCL)
+define_corners slow fast
+foreach library $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $library
+}
+read_db $::env(ECO_START_DB)
+read_sdc $::env(ECO_START_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(FASTROUTE_TCL)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS
+read_spef -corner slow $::env(ECO_START_SPEF)
+read_spef -corner fast $::env(ECO_START_SPEF)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# START STATE
+remove_fillers
+set block [ord::get_db_block]
+
+# Each connection with its cell, place and orientation, so that a net whose pins changed or moved shows.
+proc net_pins {net} {
+  set pins {}
+  foreach pin [$net getITerms] {
+    set instance [$pin getInst]
+    lappend pins [list [$instance getName] [[$pin getMTerm] getName] [[$instance getMaster] getName] \
+      [$instance getLocation] [$instance getOrient]]
+  }
+  foreach port [$net getBTerms] {
+    lappend pins [list [$port getName]]
+  }
+  return [lsort $pins]
+}
+
+set start_cells [dict create]
+foreach instance [$block getInsts] {
+  dict set start_cells [$instance getName] [[$instance getMaster] getName]
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set start_nets [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+
+# PORT BUFFERS
+# A buffer between a net and one of its loads, which is a cell pin or an output port, placed at the load.
+# A port keeps its net, because the netlist gives that net the port's name, and the driver and the other
+# loads move to the new net instead.
+proc insert_before {load name} {
+  set block [ord::get_db_block]
+  set net [$load getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)] $name]
+  set other [odb::dbNet_create $block ${name}_net]
+  if {[$load getObjectType] == $::odb::dbBTermObj} {
+    lassign [$load getFirstPinLocation] found x y
+    foreach pin [$net getITerms] {
+      $pin disconnect
+      $pin connect $other
+    }
+    [$buffer findITerm A] connect $other
+    [$buffer findITerm Y] connect $net
+  } else {
+    lassign [$load getAvgXY] found x y
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $other
+    $load disconnect
+    $load connect $other
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Scan outputs that the last flop of a chain drives directly get a buffer of their own.
+set index 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || ![string match scan_out* [$port getName]]} continue
+  set driver [[$port getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  insert_before $port eco_port_$index
+  incr index
+}
+puts "eco.tcl: $index scan outputs buffered"
+
+# TIMING REPAIR
+# The routed parasitics leave 28 pins over the slew limit, which the flow's estimates did not show.
+repair_design -verbose
+
+# repair_design estimates wires where no estimate was made, so it misses some of those pins. Each
+# driver that still leaves a pin over the limit is sized up to the next drive of its family.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set drivers {}
+foreach {match pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report] {
+  set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [$driver getInst] ni $drivers} {
+    lappend drivers [$driver getInst]
+  }
+}
+foreach instance $drivers {
+  set master [[$instance getMaster] getName]
+  if {![regexp {^(.*x)([0-9]+)(_ASAP7_75t_\w+)$} $master match family drive flavour]} continue
+  foreach larger {2 3 4 5 6 8 10 12 16} {
+    if {$larger <= $drive} continue
+    set name $family$larger$flavour
+    set allowed [llength [get_lib_cells -quiet */$name]]
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set allowed 0
+      }
+    }
+    if {$allowed} {
+      replace_cell [$instance getName] $name
+      puts "eco.tcl: [$instance getName] $master to $name"
+      break
+    }
+  }
+}
+
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Hold repair leaves a few endpoints in every round (RSZ-0064), and a delay cell of their own in front
+# of each mends them.
+set index 0
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  set endpoint [get_property $path endpoint]
+  if {[$endpoint is_top_level_port]} {
+    insert_before [$block findBTerm [get_full_name $endpoint]] eco_hold_$index
+  } else {
+    insert_before [sta::sta_to_db_pin $endpoint] eco_hold_$index
+  }
+  incr index
+}
+puts "eco.tcl: $index endpoints given a delay cell"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# LEGALIZATION
+# Every cell that kept its master is locked, so that only new and resized cells move.
+set locked {}
+set changed 0
+foreach instance [$block getInsts] {
+  set name [$instance getName]
+  if {[dict exists $start_cells $name] && [dict get $start_cells $name] eq [[$instance getMaster] getName]} {
+    if {[$instance getPlacementStatus] eq "PLACED"} {
+      $instance setPlacementStatus LOCKED
+      lappend locked $instance
+    }
+  } else {
+    incr changed
+  }
+}
+detailed_placement
+foreach instance $locked {
+  $instance setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco.tcl: $changed cells new or resized"
+
+# WIRES TO REROUTE
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set name [$net getName]
+  if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq [net_pins $net]} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "eco.tcl: $rerouted nets with changed or moved pins unrouted"
+
+# Nets of the markers that the router left in the start database
+set handle [open $::env(ECO_START_DRC)]
+set report [read $handle]
+close $handle
+foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco.tcl: no net $name from $::env(ECO_START_DRC)"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    puts "eco.tcl: $name unrouted"
+  }
+}
+
+# ROUTING
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(ECO_DB)

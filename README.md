@@ -18,8 +18,13 @@ equivalence, gate simulation, LVS, DRC, the power grid and IR drop. It failed
 routing (four M4 spacing markers at the stacked 256x64 macros), clocks (port
 skew and clock slew at TT) and electrical (slew at 28 pins, unbuffered
 scan_out ports), and setup (-23.2 ps), hold (-8.6 ps at FF) and the mutant bar
-stay open. Clock insertion is 386.9 ps against 350 ps. No ECO has run on the
-routed database yet. Every miss stands in `signoff/pending` with its figure.
+stay open. Clock insertion is 386.9 ps against 350 ps. Every miss stands in
+`signoff/pending` with its figure.
+
+The first ECO on the routed database (R07, `make eco`) closed setup and hold
+at every corner and mode and removed the slew and port-buffer misses, but a
+delay cell at the port `llr_data[10]` broke that output, so its database is
+not the one signed off. The script has been fixed and not yet run again.
 
 ## Targets and results
 
@@ -66,6 +71,7 @@ its own:
 | `make ci` | the test command: lock, design, bench, coverage and mutants on the RTL; the model's self-checks; the flow through global placement; `signoff --early` on the placed database; the floorplan and scan check, and its failure on a bad input |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final`, `make gds` | flow stages; each saves its database under `build/flow`, and a stage reruns when the content of its inputs changes |
 | `make place-repair` | the placed database with setup repaired, for the record of placed timing |
+| `make eco` | the ECO on the routed database, as the flow variant `eco`, with its own sign-off configuration `signoff/langkawi_pdcch_eco.toml` |
 | `make handoff` | GDS, LEF abstract, a timing model for each corner with the clock pin's insertion delay, netlist, SPEF and SDC in `build/flow/handoff` |
 | `make signoff` | the whole block from this checkout to GDS and the hand-off views, `signoff` on it (its figures go to `runs/signoff.csv`) and the project's own checks; it takes hours |
 | `make check-*` | the project's own checks of targets that `signoff` does not measure |
