@@ -24,7 +24,9 @@ Sign-off of the ECO database
 ----------------------------
 
 ``signoff run signoff/langkawi_pdcch_eco.toml`` (the same limits, with a
-``[frozen]`` table whose start is the R06 database) was run on it:
+``[frozen]`` table whose start is the R06 database) was run on it and stopped
+after gatesim, so routing, drc and mutants were not judged on this
+database. The figures it reached:
 
 .. list-table::
    :header-rows: 1
