@@ -68,12 +68,28 @@ power and IR checks, which need the workload to pass. The ``rtl`` check also
 listed 32 registers of ``u_cordic_rot`` whose next states differ and 93
 registers on each side with no partner. That was not analysed further here.
 
-Fix, and what was not run
--------------------------
+Fix and second run
+------------------
 
 ``insert_before`` in ``flow/eco.tcl`` now gives the new net the port's name
-and renames the old one. The fixed procedure was run alone on the R06
-database for ``llr_data[10]``, and the written netlist then has the delay
-cell between a net of its own and the port. The ECO itself has not run again
-since the fix, so the R06 database stays the one that is signed off, and the
-``u_cordic_rot`` register difference is still to be explained.
+and renames the old one. ``make eco`` ran again with the fixed script (commit
+4f72f3b) on a fresh copy of the R06 results, in 48 minutes (detailed routing
+35 minutes, 39 GB at its peak). It added 368 cells (342 hold buffers, 17 port
+buffers, 8 slew buffers and one delay cell) and resized 5. The router left the
+same four markers. ``signoff run signoff/langkawi_pdcch_eco.toml --only
+structure,equiv,slack,electrical,clocks,gatesim,frozen`` on it::
+
+    PASS  structure    6 of 6 items passed, 51 s
+    PASS  equiv        6 of 6 items passed, 103 s
+    PASS  electrical   13 of 13 items passed, 167 s
+    PASS  slack        36 of 36 items passed, 169 s
+    PASS  frozen       6 of 6 items passed, 174 s
+    PASS  gatesim      18 of 18 items passed, 210 s
+
+Setup and hold now meet in both modes at SS, TT and FF. The worst paths in
+the command's reports are +6.5 ps of setup at SS and +3.2 ps of hold at FF in
+func. The clocks check was still running when this record
+was written, and routing, drc, lvs, grid, ir, power, rtl, crossings and
+mutants were not run on this database, so the R06 database stays the one
+whose whole sign-off run is recorded. The four markers need the floorplan
+change given in R06, which no ECO can make.

@@ -21,10 +21,11 @@ scan_out ports), and setup (-23.2 ps), hold (-8.6 ps at FF) and the mutant bar
 stay open. Clock insertion is 386.9 ps against 350 ps. Every miss stands in
 `signoff/pending` with its figure.
 
-The first ECO on the routed database (R07, `make eco`) closed setup and hold
-at every corner and mode and removed the slew and port-buffer misses, but a
-delay cell at the port `llr_data[10]` broke that output, so its database is
-not the one signed off. The script has been fixed and not yet run again.
+The ECO on the routed database (R07, `make eco`) broke one output in its
+first run. After the fix, its second run passed `signoff`'s structure, equiv,
+frozen, gatesim, electrical and slack checks (setup and hold met in both modes
+at every corner). The other checks have not run on the ECO database yet, so
+the whole sign-off run on record is still that of R06.
 
 ## Targets and results
 
