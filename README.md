@@ -43,8 +43,8 @@ the flow of commit f20c9d0, and its sign-off figures are in
 | mutants caught | 26 of 30, 14 of 20 | 23 of 30, 18 of 20 | `signoff`, R06 | open |
 | cells | about 48,000 (limit 1.5 x 96,000 synthesized) | 96,570 synthesized, 100,624 placed | `signoff`, R06 | above the estimate |
 | setup, placed, after repair | within 5% of 904.2 ps | -77.3 ps, +0.2 ps after `make place-repair` | R06 | met |
-| setup at 1105.92 MHz, routed | closed | -23.2 ps (8 endpoints); TT +190.1, FF +236.8 | `signoff`, R06 | open |
-| hold, SS and FF | closed | -0.3 ps at SS, -8.6 ps at FF (scan input) | `signoff`, R06 | open |
+| setup at 1105.92 MHz, routed | closed | -23.2 ps (8 endpoints); TT +190.1, FF +236.8; +6.5 ps after the ECO | `signoff`, R06 and R07 | open until the ECO database is signed off whole |
+| hold, SS and FF | closed | -0.3 ps at SS, -8.6 ps at FF (scan input); +3.2 ps at FF after the ECO | `signoff`, R06 and R07 | open until the ECO database is signed off whole |
 | clock insertion delay | at most 350 ps | 386.9 ps routed (388.8 ps after the tree) | `check-clock`, R06 | open |
 | clock skew | at most 80 ps | 111.0 ps routed (79.5 ps after the tree) | `check-clock`, R06 | open |
 | hold buffers | under 10% of cell area | 2.36% | `check-hold-buffers`, R06 | met |
