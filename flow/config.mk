@@ -54,6 +54,7 @@ export CORE_HEIGHT = 214.92
 export MACRO_CHANNEL = 14
 export CENTRAL_CHANNEL = 20
 export LANE_SHARE = 0.4
+export MACRO_STACK_GAP = 1
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
@@ -71,6 +72,10 @@ export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS = $(WORK_HOME)/scan_chains.json
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+
+# Repair aims 20% under the Liberty slew limit, because 28 pins that met it with placement parasitics
+# ended up to 10% over it once routed.
+export SLEW_MARGIN = 20
 
 # CLOCK TREE
 # BUFx12f in SLVT is the fastest stage of the kit's clock buffers here (BUFx24 added about 30 ps over

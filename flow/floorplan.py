@@ -68,6 +68,7 @@ def main():
     channel_min = float(setting("MACRO_CHANNEL"))
     central_min = float(setting("CENTRAL_CHANNEL"))
     lane_share = float(setting("LANE_SHARE"))
+    stack_gap = float(setting("MACRO_STACK_GAP"))
     aspect = float(setting("FLOORPLAN_ASPECT"))
     frozen_width = os.environ.get("CORE_WIDTH", "").strip()
     frozen_height = os.environ.get("CORE_HEIGHT", "").strip()
@@ -166,11 +167,18 @@ def main():
                                       "width": master.getWidth() / dbu, "height": master.getHeight() / dbu}
         return ceil_to(x + master.getWidth(), site_width, core[0])
 
+    # Stacked macros keep a gap between them, because the pins next to the shared edge had no clean
+    # access where they abutted.
+    gap = round(stack_gap * dbu)
+    _, pitch = tracks
+
     def place_column(instances, x, orientation):
         height = coef.getHeight()
         place(instances[0], x, core[3] - height, orientation)
-        place(instances[1], x, core[3] - 2 * height, orientation)
-        place(instances[2], x, core[1] + height, FLIPPED[orientation])
+        lower = on_tracks(core[3] - 2 * height - gap - pitch + 1, coef, orientation, tracks)
+        place(instances[1], x, lower, orientation)
+        upper = on_tracks(core[1] + height + gap, coef, FLIPPED[orientation], tracks)
+        place(instances[2], x, upper, FLIPPED[orientation])
         return place(instances[3], x, core[1], FLIPPED[orientation])
 
     start = place_column(macros["u_est_mem"], core[0] + west, "R0")
@@ -238,6 +246,7 @@ def main():
         "utilization": (cell_area + macro_area) / (width * height),
         "channel": channel / dbu,
         "central_channel": (height - 2 * data.getHeight()) / dbu,
+        "stack_gap": stack_gap,
         "macros": placed,
         "pins": pins,
     }

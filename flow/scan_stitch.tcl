@@ -128,7 +128,9 @@ foreach chain $ordered {
   }
 
   # The RTL ties the scan outputs low until stitching. Where the flow has buffered the port, the
-  # buffer stays and only its input moves, and the tie cell goes once it drives nothing.
+  # buffer stays and only its input moves, and the tie cell goes once it drives nothing. Ports whose
+  # tie the port buffering passed over get a buffer of their own beside the pin, so that no chain's
+  # last register drives the pad load.
   set port_net [$scan_out getNet]
   set driver [expr {$port_net eq "NULL" ? "NULL" : [$port_net getFirstOutput]}]
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -137,9 +139,28 @@ foreach chain $ordered {
     $buffer_input disconnect
     $buffer_input connect $previous
   } else {
-    set tied $port_net
-    $scan_out disconnect
-    $scan_out connect $previous
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block [$scan_out getName]]
+      $scan_out connect $port_net
+    }
+    if {$driver ne "NULL"} {
+      set tie [$driver getInst]
+      $driver disconnect
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] \
+      "scan_out_buffer_$chain_index"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set tied "NULL"
   }
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set tie [$tied getFirstOutput]

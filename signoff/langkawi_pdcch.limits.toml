@@ -80,3 +80,8 @@ max = 62
 figure = "drain_lane_cycles"
 value = "bench_drain_cycles * bench_lanes"
 max = 7200
+
+# Outline fixed at RTL freeze: die 342.90 x 217.08 um from 52% utilization at about 1.6:1.
+[[goal]]
+figure = "die_area_um2"
+max = 74437
