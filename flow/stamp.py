@@ -70,10 +70,15 @@ def file_digest(path):
 
 # A value that names a file counts by the file's content, so that a fresh checkout, with new dates
 # and perhaps another path, leaves the stamp alone. Files that the flow writes count by name only.
-def normalized(value, root, work):
+# The config and the design list count through the variables and files that they set, so that an edit
+# for one stage leaves the earlier stages alone.
+BY_NAME = {"DESIGN_CONFIG", "DESIGN_JSON"}
+
+
+def normalized(name, value, root, work):
     words = []
     for word in value.split():
-        if os.path.isfile(word) and not os.path.abspath(word).startswith(work + os.sep):
+        if name not in BY_NAME and os.path.isfile(word) and not os.path.abspath(word).startswith(work + os.sep):
             words.append("file:" + file_digest(word))
         else:
             words.append(word.replace(root, "<root>"))
@@ -96,7 +101,7 @@ def main():
     work = os.path.abspath(values.get("WORK_HOME", "build"))
     digest = hashlib.sha256()
     for name in stage_variables(os.environ["FLOW_HOME"], args.config, args.stage, values):
-        digest.update(f"{name}={normalized(values[name], root, work)}\n".encode())
+        digest.update(f"{name}={normalized(name, values[name], root, work)}\n".encode())
     for path in args.files:
         digest.update(f"{os.path.relpath(path, root)}:{file_digest(path)}\n".encode())
     text = digest.hexdigest() + "\n"
