@@ -1,0 +1,254 @@
+Langkawi-PDCCH integration notes
+================================
+
+Langkawi-PDCCH goes into the modem as a hard block of 342.90 x 217.08 um on
+ASAP7, with its own clock tree, its power grid up to M9 and its scan chains.
+The modem carries two instances. ``make handoff`` builds the block to its
+closing stage and writes the views from that database into
+``build/flow/handoff``:
+
+===================================  ============================================================
+file                                 contents
+===================================  ============================================================
+``langkawi_pdcch.gds``               routed layout as the flow streams it
+``langkawi_pdcch.lef``               abstract: outline, signal pins on their edges, ``VDD`` and
+                                     ``VSS`` on the M9 straps, every used layer blocked over the
+                                     whole outline
+``langkawi_pdcch_ss.lib``            boundary timing model at SS (0.63 V, 100 C)
+``langkawi_pdcch_tt.lib``            the same at TT (0.70 V, 25 C)
+``langkawi_pdcch_ff.lib``            the same at FF (0.77 V, 0 C)
+``langkawi_pdcch.v``                 final netlist
+``langkawi_pdcch.spef``              parasitics extracted from the final layout
+``langkawi_pdcch_func.sdc``          constraints of the functional mode
+``langkawi_pdcch_shift.sdc``         constraints of the scan shift mode
+``langkawi_pdcch_scan_chains.json``  order, clock and length of every scan chain
+===================================  ============================================================
+
+The flow extracts the layout once, with the platform's only set of extraction
+rules, so one SPEF serves every corner. Both SDC files take their port delays
+from the mean clock arrival at the block's registers through
+``at_mean_arrival`` of the sign-off installation (``/opt/signoff/sdc.tcl``),
+which a chip run must source as well.
+
+Each timing model is written by ``write_timing_model`` in an OpenROAD session
+that holds only that corner's libraries, the final database and its SPEF.
+The constraints are the functional ones with ``scan_en`` and ``test_mode`` at
+0, so the models describe the functional mode only. They carry no on-chip
+variation derate, and the chip applies its own to their arcs. No driving cell
+is set on ``clk`` or ``host_clk``, because the model would add that cell's
+delay to every arc.
+
+The SRAM macros have a typical view only. Every SRAM timing, power and IR
+figure below is therefore an estimate.
+
+Figures are given for the routed database of run R06 and for the R07
+database, which is R06 after the ECO's second run. The column of the final
+run is filled in from its records once it has run.
+
+Pins
+----
+
+Signal pins are 0.5 um long, as wide as their layer's minimum, and placed on
+the die edge by ``flow/pins.tcl`` from the floorplan:
+
+=====  ======  ==============================================================  =====
+edge   layer   ports                                                           pins
+=====  ======  ==============================================================  =====
+west   M4      ``re_valid``, ``re_ready``, ``re_sos``, ``re_first``,           76
+               ``re_data0[31:0]``, ``re_data1[31:0]``, ``re_exp0[3:0]``,
+               ``re_exp1[3:0]``
+east   M4      ``llr_valid``, ``llr_ready``, ``llr_last``, ``llr_half``,       36
+               ``llr_data[31:0]``
+north  M5      ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr[7:0]``,     77
+               ``reg_wdata[31:0]``, ``reg_rdata[31:0]``, ``host_clk``,
+               ``host_rst_n``
+south  M5      ``clk`` (x = 171.42 um, the middle of the edge), ``rst_n``,     68
+               ``scan_en``, ``test_mode``, ``scan_in[31:0]``,
+               ``scan_out[31:0]``
+=====  ======  ==============================================================  =====
+
+Port timing
+-----------
+
+The functional budgets count from the mean clock arrival at the block's
+registers. Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output
+sees 10 fF.
+
+============================  ==========================  ==============  ==================================
+ports                         input delay, max and min    output delay    clock
+============================  ==========================  ==============  ==================================
+``re_``                       362 ps, 0                   362 ps          ``clk``
+``llr_``                      407 ps, 0                   407 ps          ``clk``
+``reg_``                      1630 ps, 0                  1630 ps         ``host_clk``
+``scan_in``, ``scan_out``     452 ps, 0                   452 ps          ``clk``, chain 31 on ``host_clk``
+============================  ==========================  ==============  ==================================
+
+The front end and the decoder exchange data with the block on a chip tree
+balanced to the block's insertion cap of 350 ps. The flow therefore also
+times the ``re_`` and ``llr_`` ports against ``clk_chip``, a clock 350 ps
+after the edge at the ``clk`` pin, with the same budgets and uncertainty.
+Sign-off does not read that clock, so ``make check-ports`` times it on the
+final database with its SPEF, at SS and at FF in a session each. It fails on
+any negative slack and on any ``re_`` or ``llr_`` port without a path
+against ``clk_chip``.
+
+================  ===========================  ===========================  =========
+check-ports       R06                          R07                          final run
+================  ===========================  ===========================  =========
+SS setup, worst   +53.4 ps, ``llr_ready``      +44.2 ps, ``llr_data[19]``   not run
+SS hold, worst    +90.5 ps, ``re_sos``         +115.8 ps, ``re_sos``        not run
+FF setup, worst   +104.9 ps, ``llr_ready``     +106.6 ps, ``llr_ready``     not run
+FF hold, worst    -14.6 ps, ``llr_data[1]``    +4.8 ps, ``llr_data[8]``     not run
+result            fail (15 outputs, FF hold)   pass                         not run
+================  ===========================  ===========================  =========
+
+The ECO's hold repair, which reads the flow's constraints, cleared the FF
+output hold of R06. The flow keeps ``clk_chip`` at 350 ps at FF as well,
+where the block's own tree is about a quarter faster. A chip tree balanced at
+SS speeds up in the same way, so the FF figure is pessimistic for output hold
+and optimistic for input hold.
+
+Clock
+-----
+
+One tree from ``clk`` reaches every register and all 22 SRAM clock pins, with
+its root buffer at the pin. The chip tree is balanced to 350 ps, the
+specification's insertion cap: the chip's registers that exchange data with
+the block are clocked 350 ps after the edge reaches ``clk``. Balance the chip
+tree to that figure and not to the one in the models, because the port
+budgets above assume it.
+
+The models state the insertion as the ``max_clock_tree_path`` and
+``min_clock_tree_path`` arcs of pin ``clk``, for a rising and a falling edge.
+The registers capture on the rising edge. The figures are from an ideal edge
+at the pin, without the derate. ``make check-clock`` gives the latest arrival
+at SS with the 5% late derate, counted through the driving cell of the
+constraints.
+
+===============================  ===============  ===============  =========
+clk insertion                    R06              R07              final run
+===============================  ===============  ===============  =========
+clock check, SS, latest          386.9 ps         387.9 ps         not run
+clock check, skew                111.0 ps         111.2 ps         not run
+model SS, latest and earliest    357.1, 237.5 ps  358.1, 238.3 ps  not run
+model TT, latest and earliest    294.5, 189.7 ps  295.4, 190.5 ps  not run
+model FF, latest and earliest    263.3, 164.9 ps  264.3, 165.5 ps  not run
+===============================  ===============  ===============  =========
+
+For R06 the SS model gives 374.9 ps with the derate. The clock check counts
+7.6 ps more up to the root buffer, through the driving cell, and the
+remaining 4.4 ps is the root buffer's slower response to that cell's edge.
+R07 leaves 4.3 ps. ``make check-views`` holds the two within
+6 ps.
+
+The insertion is over the 350 ps cap and stands as an open item. The port
+results above are taken with the tree as built, so they already include it.
+
+``host_clk`` reaches only the register port's host-side registers near the
+north edge. Its insertion is 88.6 ps at SS in the R06 model. It is
+asynchronous to ``clk`` and needs no balance with it.
+
+Resets
+------
+
+``rst_n`` resets the core and ``host_rst_n`` the host side of the register
+port. Both are active low and asynchronous to both clocks at the pins. Each
+passes a two-flop ``reset_sync`` in its own domain, so a reset must stay low
+for at least 4 cycles of its clock. The path from each pin to its first stage
+is bounded at 904.2 ps and has no hold check. What each reset does at the
+ports is given in the interface notes.
+
+At power-up both pins must be low, and ``rst_n`` may rise only after
+``host_rst_n`` has been low for at least 4 cycles of ``host_clk``. After that
+the interface notes allow either order. The bench releases ``host_rst_n``
+first, and the opposite order is covered only as far as the verification
+notes list it.
+
+Register port
+-------------
+
+Only the request and the acknowledge cross between ``host_clk`` and ``clk``,
+each as a toggle through a two-flop synchronizer. Address, write data and the
+write flag are taken by the core once its synchronized request arrives, and
+the read data by the host side once the synchronized acknowledge arrives. These
+paths are bounded at one core period, 904.2 ps without clock latency, and
+have no hold check. The host must therefore:
+
+* hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` unchanged while
+  ``reg_req`` is high,
+* take ``reg_rdata`` only while ``reg_ack`` is high,
+* raise ``reg_req`` again only after it has seen ``reg_ack`` low.
+
+An access takes about 3 host cycles and 4 core cycles from ``reg_req`` to
+``reg_ack``.
+
+Scan
+----
+
+Every register is a scan flop. Chain i shifts from ``scan_in[i]`` to
+``scan_out[i]``:
+
+=========  ============  ==================================  ==========
+chains     clock         registers each (R06)                total
+=========  ============  ==================================  ==========
+0 to 30    ``clk``       340 or 341                          10,570
+31         ``host_clk``  80                                  80
+=========  ============  ==================================  ==========
+
+Chains are stitched by placement, hold at most 400 registers and never end on
+a synchronizer's first stage. The scan flops of the kit have an inverted
+output only, so a chain may invert the data. The chain file gives the order
+of the registers in every chain, and the netlist the inversions along it.
+
+In shift, ``scan_en`` and ``test_mode`` are 1, both clocks run at 10 ns
+(100 MHz), the tester holds ``rst_n`` and ``host_rst_n`` high, and the scan
+ports have 3000 ps of input and output delay. ``test_mode`` bypasses the
+reset synchronizers, so that the pins control reset in test. ``scan_en`` is
+also the test enable of every clock gate. In function both must be tied to 0.
+Capture with ``test_mode`` high and ``scan_en`` low has no constraints of its
+own and has not been timed.
+
+Power
+-----
+
+The supply pins are the M9 straps of the grid, 1.6 um wide and running the
+full height of the block: 27 ``VDD`` and 28 ``VSS`` straps, each net at a
+12.5 um pitch, with ``VDD`` 6.25 um east of ``VSS``. The chip grid must join
+every strap. The block's drop was judged at SS with the feed points where the
+straps cross a 25 um grid (216 for ``VDD`` and 224 for ``VSS``, in
+``signoff/ir_sources.toml``), which stand for the vias of the chip grid.
+
+============================  ======================  ============  ===========
+IR drop, SS                   R06                     R07           final run
+============================  ======================  ============  ===========
+block                         2.30% (14.5 mV)         not run       not run
+left for the chip grid        0.70% (4.4 mV)          not run       not run
+workload power                165.7 mW                not run       not run
+============================  ======================  ============  ===========
+
+The specification allows 3% of 0.63 V per rail in all. The chip grid's drop
+down to the feed points adds to the block's, so the chip grid may drop only
+the rest, 0.70% with the R06 figure. The power and the drop take 4 mW for
+each 256x128 macro and 2.5 mW for each 256x64 (144.4 mW of the workload's
+165.7 mW), which are estimates.
+
+Checks of the views
+-------------------
+
+``make check-views`` compares the hand-off folder with the database it came
+from. The GDS, netlist, SPEF, chain file and SDC files must equal their
+sources. The LEF's size must equal the floorplan's die, and every signal pin
+must lie on the edge and layer that the floorplan gives it, with ``VDD`` and
+``VSS`` only on M9. Each model must parse, hold the LEF's pins, and give a
+latest ``clk`` insertion that falls from SS through TT to FF. The SS figure
+must agree with the clock check as described above. A missing view, a line
+that does not parse or a missing figure fails the check. ``make
+check-views-bad`` runs it on a copy with ``re_valid`` moved to the north edge,
+the SS insertion set to 300 ps, one statement of the FF model cut and the
+shift SDC left out, and passes only if each fault is reported.
+``make check-ports-bad`` moves ``clk_chip`` to 500 ps and passes only if
+setup from ``llr_ready`` fails at SS.
+
+Not checked here: the models' port arcs against a flat run of the netlist at
+chip level, the shift mode in any model, and the SPEF at more than one
+extraction corner.
