@@ -73,7 +73,8 @@
       "+test=host_reset",
       "+test=extremes",
       "+test=protocol",
-      "+test=registers"
+      "+test=registers",
+      "+test=registers +power_up=core_first"
     ]
   },
   "spec": "doc/plan.rst",

@@ -252,7 +252,9 @@ reset. A reset pin must stay low for at least 4 cycles of its clock.
 At power-up both pins must be low, and ``rst_n`` may rise only after
 ``host_rst_n`` has been low for at least 4 cycles of ``host_clk``. The core
 samples the host side's request register, which holds no defined value until
-the host reset has acted.
+the host reset has acted. Once that is met, the two pins may rise in either
+order. A request in the first host cycle after the later of the two rises is
+carried out once.
 
 ``rst_n`` (core)
    While the core is in reset, ``re_ready``, ``llr_valid``, ``llr_last`` and

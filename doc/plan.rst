@@ -36,7 +36,8 @@ static IR drop                       at most 3% per rail
 first LLR                            at most 62 cycles after the last RE of the
                                      final symbol
 drain of a full CORESET              lanes x drain cycles at most 7,200
-cells                                about 48,000 standard cells (limit 96,000)
+cells                                about 48,000 standard cells planned, about
+                                     96,600 as built (see Size)
 ===================================  ==========================================
 
 Function
@@ -299,7 +300,8 @@ Memories
 
 Each store is built from fakeram macros behind the wrappers ``sram_256x128``
 and ``sram_256x64``. Every macro is single-ported with one access a cycle and
-a read latency of one cycle.
+a read latency of one cycle. No macro is enabled while the core registers are
+at their reset values.
 
 Data REs (``re_buffer``, 14 x 256x128)
    A word holds two consecutive data REs of a symbol, both ports:
@@ -387,7 +389,9 @@ Clock gates
    its first partial sum to its last weight write, and the lanes from one
    cycle before the first weight to the last beat. Every functional gate is
    also open while its domain's synchronized reset is asserted, so that a
-   synchronous reset reaches every gated flop. The test enable is ``scan_en``.
+   synchronous reset reaches every gated flop. Outside these spans the gate is
+   closed. The lane clock is therefore stopped in IDLE, ARMED and RECEIVE
+   once the core is out of reset. The test enable is ``scan_en``.
 
 Resets
    Resets are synchronous inside. ``rst_n`` and ``host_rst_n`` each pass a
@@ -404,6 +408,59 @@ Scan
    placement. No chain ends on a synchronizer's first stage. The ``shift``
    mode holds ``scan_en`` and ``test_mode`` at 1 and runs both clocks at
    10 ns.
+
+Size
+----
+
+The plan estimated about 48,000 standard cells. As built, with one combining
+lane, the design synthesizes to about 96,600 cells: the synthesized netlist
+of run R06 holds 96,555 standard cells, 10,650 of them registers, and the 22
+macros. The first synthesis, on an earlier RTL, gave 89,123 cells with one
+lane and 104,244 with two (run R01), so ``LANES`` is 1, the count nearer the
+estimate. The function is built as this specification gives it. Nothing is
+added or left out to move the count, and the drain target for one lane is met
+(lanes x drain cycles 7,127).
+
+The weight generator and the lane together make up nearly half of the count.
+Their arithmetic is mapped for delay at 904.2 ps, and every 16 x 16 multiply
+is split into registered partial products. A synthesis with area-oriented
+settings has not been run.
+
+===========================  ======  ======  ======
+unit                         cells   share   macros
+===========================  ======  ======  ======
+``u_weight_gen``             29,116  30.2%
+``g_lane[0].u_comb_lane``    17,370  18.0%
+``u_dmrs_est``               9,828   10.2%
+``u_ctrl_regs``              6,822   7.1%
+``u_cordic_vec``             6,535   6.8%
+``u_phase_loop``             5,547   5.7%
+``u_drain_seq``              5,172   5.4%
+``u_cordic_rot``             3,860   4.0%
+``u_re_buffer``              2,990   3.1%    14
+``u_llr_pack``               2,514   2.6%
+``u_gold_seq``               2,076   2.2%
+``u_intake``                 1,815   1.9%
+``u_est_mem``                1,494   1.5%    4
+``u_wgt_mem``                591     0.6%    4
+``u_host_port``              515     0.5%
+``u_occasion_seq``           255     0.3%
+other top-level cells        55      0.1%
+total                        96,555  100%    22
+===========================  ======  ======  ======
+
+Units are the top-level instances. Synthesis keeps the estimator, the Gold
+sequence, both CORDICs, the loop, the weight generator and the lane as
+modules of their own, and they are counted whole. The other units are
+flattened, so a combinational cell is counted with the unit whose registers
+or named nets it drives. The other top-level cells are the reset
+synchronizers, the lane's clock gate and a few cells that drive no named net.
+
+The locked configuration plans 96,000 cells, and sign-off's size check allows
+1.5 times that for the synthesized netlist. The routed database of R06
+holds 100,624 cells without macros, taps and fillers, with the clock tree and
+the hold buffers. The floorplan was derived from the scan netlist as built
+(see Main sizes).
 
 Floorplan
 ---------

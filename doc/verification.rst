@@ -32,6 +32,11 @@ the drivers. The drivers and monitors run on their own clock edges.
   rules at every edge.
 * ``+seed=N`` seeds the stall patterns, which come from the bench's own
   generator and are the same on every simulator.
+* At power-up both reset pins are low for 6 host cycles. By default
+  ``host_rst_n`` rises first and ``rst_n`` at the next ``clk`` edge. With
+  ``+power_up=core_first``, ``rst_n`` rises first and ``host_rst_n`` 20 host
+  cycles later, while the core is already out of reset. Any other value fails
+  the run at once.
 
 The command thread changes inputs 1 ps after the clock edge. Verilator turns a
 non-blocking assignment in an initial block into a blocking one, which would
@@ -180,6 +185,10 @@ Runs
    * - ``+test=registers``
      - Reset value and every field of every register, unmapped addresses,
        CTRL reading 0, and the W1C bits.
+   * - ``+test=registers +power_up=core_first``
+     - The same case with the reset pins released in the opposite order, so
+       that the first access comes in the first host cycle after
+       ``host_rst_n`` rises, with the core idle.
 
 Checks at the ports
 -------------------
@@ -283,13 +292,20 @@ Not checked here
   matter of structure. The bench only sees registered outputs.
 * Verilator has two states, so unknown values are not seen. The four-state
   run after reset and the scan shift simulation are separate scripts.
+* The power rules of the specification that are internal to the block (the
+  lane clock is stopped in IDLE, ARMED and RECEIVE, and no macro is enabled
+  while the core is in reset) do not show at a port, and sign-off does not
+  let its bench reach inside the design. The power-rule check below checks
+  them on four bench runs with monitors inside the design.
 
 Mutants without a test
 ----------------------
 
 These survivors of the mutants check change nothing that a test at the ports
-or the registers can see, so we answer them with no test. Most guard against
-a case that the design's own pacing rules out, or only save power.
+or the registers can see. Most guard against a case that the design's own
+pacing rules out, and we answer them with no test. Three break an internal
+power rule of the specification (Memories, Clock gates). The power-rule check
+below answers those three from inside the design.
 
 .. list-table::
    :header-rows: 1
@@ -317,7 +333,8 @@ a case that the design's own pacing rules out, or only save power.
      - the start also waits for the first symbol's scrambling sequence, which
        takes at least 25 cycles after the arm, and the count is done by then
    * - ``wgt_mem``: reset value of bank 3's enable stuck at 1
-     - bank 3 is enabled while the core is in reset
+     - bank 3 is enabled while the core is in reset, against the rule in
+       the specification (Memories)
      - the read gather takes only requested reads, and every weight is
        written in its occasion before a lane reads it
    * - ``weight_gen``: ``count[1]`` stuck at 1 in the partial-sum counter's
@@ -328,10 +345,11 @@ a case that the design's own pacing rules out, or only save power.
        a bank of the estimate store for one cycle at a time, so two are never
        written back to back
    * - top: ``port_rst`` stuck at 1 in the lane clock gate's enable
-     - the lanes are clocked in every cycle
+     - the lanes are clocked in every cycle, against the rule in the
+       specification (Clock gates)
      - idle lanes only shift their cleared valid bits
    * - ``drain_seq``: ``lanes_on_q`` stuck at 1
-     - the lanes are clocked in every cycle
+     - the lanes are clocked in every cycle, against the same rule
      - as above
    * - ``intake``: odd half of the data word loaded in every cycle
      - the unused half of a symbol's half-full last word
@@ -343,3 +361,52 @@ a case that the design's own pacing rules out, or only save power.
      - the symbol cannot change in the two cycles before the term uses it,
        because DMRS REs are at least four REs apart and an occasion start
        clears the terms in flight
+
+Power-rule check
+~~~~~~~~~~~~~~~~
+
+``make check-power-rules`` (``scripts/check_power_rules.sh``) builds the
+bench with Verilator under a top of its own, ``power_rules_tb`` in
+``tests/power/``. It instantiates ``langkawi_pdcch_tb`` unchanged, with the
+same SRAM models and a model of the clock gate cell, and adds two monitors
+that reach into ``dut``:
+
+* At every ``clk`` edge after one that sampled ``rst`` high, ``ce_in`` of
+  all 22 macros must be low. The first edge in reset is not checked, because
+  the enables are registered and still hold the value of the cycle before.
+* At every ``clk`` edge in IDLE, ARMED or RECEIVE with ``port_rst`` and
+  ``rst`` low, ``u_lane_gate`` must have its enable and test enable low.
+
+It runs the bench's ``workload``, ``backtoback``, ``core_reset`` and
+``stalls`` runs with their ``design.json`` plusargs. A violation is printed
+as ``POWER FAIL at T ns:`` with the signal and the state. A run fails on any
+violation, on a bench failure, and when a monitor never sampled the core at
+its reset values or in any of the three states. The build and the four runs
+take about 8 s.
+
+``make check-power-rules-bad`` applies each mutation with a sed script from
+``tests/cases/power/`` to a copy of the RTL under ``build/power/``, checks
+that the file changed, and expects the check to fail with its rule's
+message. The three runs take about 25 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 36
+
+   * - mutation
+     - sed script
+     - expected message
+   * - ``wgt_mem``: bank 3's enable resets to 1
+     - ``wgt_bank3_reset_enable.sed``
+     - ``u_wgt_mem.g_bank[3].u_ram.u_macro.ce_in is high while the core
+       registers hold their reset values``
+   * - top: ``port_rst`` in the lane gate's enable replaced by 1
+     - ``lane_gate_reset_term.sed``
+     - ``u_lane_gate.enable 1, test_enable 0 in IDLE``
+   * - ``drain_seq``: ``lane_clock_enable`` tied to 1
+     - ``lanes_on_stuck.sed``
+     - ``u_lane_gate.enable 1, test_enable 0 in RECEIVE``
+
+The sign-off command's own mutant score stays at 23 of 30. Its bench may not
+reach inside the design, and its mutant netlists lose the internal names, so
+the three mutants remain survivors there.

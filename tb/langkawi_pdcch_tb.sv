@@ -12,6 +12,8 @@ module langkawi_pdcch_tb;
   localparam longint RUN_LIMIT_CYCLES = 5000000;
   localparam int SETTLE_CYCLES = 500;
   localparam int MIN_RESET_CYCLES = 4;
+  localparam int POWER_UP_HOST_CYCLES = 6;         // both pins low
+  localparam int POWER_UP_GAP_HOST_CYCLES = 20;    // core running, host side still in reset
   localparam real HOST_PERIOD_NS = 4.069;
   localparam real HOST_PHASE_NS = 1.371;
 
@@ -104,6 +106,7 @@ module langkawi_pdcch_tb;
   int re_stall = 0;
   int llr_stall = 0;
   int seed = 1;
+  string power_up = "host_first";
   bit failed = 1'b0;
 
   function automatic void fail(input string reason);
@@ -647,6 +650,9 @@ module langkawi_pdcch_tb;
     void'($value$plusargs("re_stall=%d", re_stall));
     void'($value$plusargs("llr_stall=%d", llr_stall));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("power_up=%s", power_up));
+    if (power_up != "host_first" && power_up != "core_first")
+      fail($sformatf("+power_up=%s is neither host_first nor core_first", power_up));
     if (re_stall < 0 || re_stall > 99 || llr_stall < 0 || llr_stall > 99)
       fail("stall percentages must lie in 0 to 99");
     re_random = (32'h9e37_79b9 ^ seed) | 32'h1;
@@ -654,16 +660,27 @@ module langkawi_pdcch_tb;
     load_case();
     if (failed)
       @(never);
-    $display("test %s: %0d commands, %0d LLR beats, re_stall %0d, llr_stall %0d, seed %0d, LANES %0d",
-             test_name, command_count, expected_count, re_stall, llr_stall, seed, LANES);
+    $display("test %s: %0d commands, %0d LLR beats, re_stall %0d, llr_stall %0d, seed %0d, power-up %s, LANES %0d",
+             test_name, command_count, expected_count, re_stall, llr_stall, seed, power_up, LANES);
 
     // POWER-UP RESET
-    repeat (6) @(posedge host_clk);
-    #(DRIVE_DELAY_NS);
-    host_rst_n = 1'b1;
-    @(posedge clk);
-    #(DRIVE_DELAY_NS);
-    rst_n = 1'b1;
+    // rst_n rises only after host_rst_n has been low for 4 host cycles. The pins may then rise in
+    // either order, and with core_first the host side leaves reset while the core is already idle.
+    repeat (POWER_UP_HOST_CYCLES) @(posedge host_clk);
+    if (power_up == "core_first") begin
+      @(posedge clk);
+      #(DRIVE_DELAY_NS);
+      rst_n = 1'b1;
+      repeat (POWER_UP_GAP_HOST_CYCLES) @(posedge host_clk);
+      #(DRIVE_DELAY_NS);
+      host_rst_n = 1'b1;
+    end else begin
+      #(DRIVE_DELAY_NS);
+      host_rst_n = 1'b1;
+      @(posedge clk);
+      #(DRIVE_DELAY_NS);
+      rst_n = 1'b1;
+    end
     last_release = $realtime;
 
     for (int index = 0; index < command_count; index++) begin
