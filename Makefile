@@ -12,6 +12,8 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/base
 FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/langkawi_pdcch/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/langkawi_pdcch/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/eco
+FINAL_RESULTS = $(ECO_RESULTS)
 
 # The platform config overwrites DONT_USE_CELLS, so the full list goes on the command line. DFFHQx4 has
 # no scan twin, and barring it makes synthesis map every register to DFFHQN.
@@ -23,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place place-repair cts grt route final gds handoff early flow-vars check-floorplan check-floorplan-bad ir-sources FORCE
+.PHONY: synth floorplan place place-repair cts grt route final close gds final-gds early flow-vars check-floorplan check-floorplan-bad ir-sources FORCE
 
 synth: $(FLOW_RESULTS)/1_2_yosys.v
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -32,7 +34,8 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
-gds: $(FLOW_RESULTS)/6_final.gds
+close: $(FINAL_RESULTS)/6_final.odb
+gds final-gds: $(FINAL_RESULTS)/6_final.gds
 
 flow-vars:
 	$(ORFS) vars
@@ -45,6 +48,7 @@ UNMATCHED_NAMES = STA-03(49|51|54|61|63|66)
 
 # Inputs that no flow variable names
 STAGE_FILES_floorplan = flow/floorplan.py flow/scan_replace.tcl
+STAGE_FILES_cts = flow/clock_balance.tcl
 
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_STAMPS)/synth.stamp
 	$(ORFS) do-yosys-canonicalize do-yosys
@@ -78,23 +82,16 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.st
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.stamp
 	$(ORFS) do-finish
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
-	$(ORFS) do-gds
-
-# ECO
-# The ECO repairs the routed database of the frozen design and hands it to the flow's final stage as a
-# variant of its own, which extracts it, writes its DEF and netlist and streams its GDS as for the
-# frozen design.
+# CLOSING REPAIR
+# The last stage repairs the routed database with its extracted parasitics at the slow and fast
+# corners, reroutes what it changed, and hands the result to the flow's final stage as a variant of
+# its own, which extracts it, writes its DEF and netlist and streams its GDS. Sign-off, the hand-off
+# views and the project's own checks read that variant.
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/eco
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/eco
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/base
 
-.PHONY: eco
-
-eco: $(ECO_RESULTS)/6_final.gds
-
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.stamp
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	ECO_START_DB=$(abspath $(FLOW_RESULTS)/6_final.odb) \
 	ECO_START_SDC=$(abspath $(FLOW_RESULTS)/6_final.sdc) \
@@ -105,25 +102,17 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+STAGE_FILES_eco = flow/eco.tcl
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-6_report do-gds
+	$(ECO_ORFS) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ECO_ORFS) do-gds
 
 # HAND-OFF VIEWS
-# Each corner's timing model is written in a session of its own, because with both corners loaded the
-# fast model takes the slow clock-to-output. The model includes the clock pin's insertion delay.
-HANDOFF = $(FLOW_WORK)/handoff
-
-handoff: $(FLOW_RESULTS)/6_final.gds
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	mv $(FLOW_RESULTS)/langkawi_pdcch_slow.lib $(HANDOFF)/
-	$(ORFS) do-generate_abstract CORNERS=fast
-	mv $(FLOW_RESULTS)/langkawi_pdcch_fast.lib $(HANDOFF)/
-	cp $(FLOW_RESULTS)/langkawi_pdcch.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
-		$(FLOW_RESULTS)/6_final.spef $(HANDOFF)/
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+include scripts/handoff.mk
 
 # The placed database as sign-off reads it before routing.
 early: place
@@ -134,12 +123,17 @@ check-floorplan: place
 	$(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
 		$(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/scan_chains.json $(FLOW_OBJECTS)/vars.sh
 
-# The same placed database with signal routing allowed on M9 must fail.
+# The same placed database must fail with signal routing allowed on M9, and against a stack gap wider
+# than the one it was placed with.
 check-floorplan-bad: place
 	! $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
 		$(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/scan_chains.json $(FLOW_OBJECTS)/vars.sh \
 		tests/cases/floorplan/signal_on_m9.sh 2>&1 | tee $(FLOW_WORK)/check_floorplan_bad.log
 	grep -q "FAIL routing layers: signals route up to M9" $(FLOW_WORK)/check_floorplan_bad.log
+	! $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
+		$(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/scan_chains.json $(FLOW_OBJECTS)/vars.sh \
+		tests/cases/floorplan/wide_stack_gap.sh 2>&1 | tee $(FLOW_WORK)/check_floorplan_stack_bad.log
+	grep -q "FAIL macro stacks: .* from the macro stacked on it" $(FLOW_WORK)/check_floorplan_stack_bad.log
 
 # The feed points of the IR analysis follow the outline, so they are written again whenever it changes.
 ir-sources: floorplan
@@ -147,6 +141,7 @@ ir-sources: floorplan
 
 # OWN CHECKS
 include scripts/checks.mk
+include scripts/power.mk
 
 # CONTINUOUS INTEGRATION
 SIGNOFF_CONFIG = signoff/langkawi_pdcch.toml
@@ -161,6 +156,7 @@ ci-model:
 
 ci-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-rtl
+	$(MAKE) --no-print-directory check-power-rules check-power-rules-bad
 
 # The flow through placement, the sign-off command's early checks on the placed database, and the
 # project's own checks that need no clock tree, each also on its damaged input.
@@ -171,13 +167,22 @@ ci-flow: place
 	$(MAKE) --no-print-directory check-utilization-bad check-vt-bad check-scan-bad check-fourstate-bad
 
 # SIGN-OFF
-# The whole block from this checkout to GDS and the hand-off views, the sign-off command on it, and the
-# project's own checks with their damaged inputs. It takes hours.
-# A missed own check does not stop the sign-off run, and the target fails if either fails.
+# The whole block from this checkout to GDS and the hand-off views, the sign-off command on every
+# configuration, and the project's own checks with their damaged inputs. It takes hours.
+# A missed own check does not stop the sign-off run, and the target fails if either fails. The verdict
+# is the sign-off command's exit status, not that of tee.
+SIGNOFF_CONFIGS = $(wildcard signoff/*.toml)
+SIGNOFF_CONFIGS := $(filter-out %.limits.toml signoff/ir_sources.toml,$(SIGNOFF_CONFIGS))
+
 signoff: handoff
 	checks=0; $(MAKE) --no-print-directory -k checks checks-bad || checks=1; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 --record | tee $(FLOW_WORK)/signoff.log; \
-	verdict=$$?; test $$checks = 0 && test $$verdict = 0
+	verdict=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		name=$$(basename $$config .toml); \
+		signoff run $$config --out build/signoff/$$name -j 8 --record | tee $(FLOW_WORK)/signoff_$$name.log; \
+		test $${PIPESTATUS[0]} = 0 || verdict=1; \
+	done; \
+	test $$checks = 0 && test $$verdict = 0
 
 # LAYOUT PICTURE
 # runs/layout.png is written by this target from the latest database.

@@ -1,5 +1,6 @@
 import argparse
 import json
+import math
 import re
 import shlex
 import sys
@@ -146,6 +147,7 @@ def check_macros(values, block, database, dbu):
     track_origin, _, track_pitch = grid.getGridPatternY(0)
     halo_x = float(setting(values, "MACRO_ROWS_HALO_X"))
     halo_y = float(setting(values, "MACRO_ROWS_HALO_Y"))
+    stack_gap = float(setting(values, "MACRO_STACK_GAP"))
 
     macros = [instance for instance in block.getInsts() if instance.getMaster().getType() == "BLOCK"]
     boxes = {}
@@ -197,11 +199,16 @@ def check_macros(values, block, database, dbu):
             if abs(edge - (core[3] if upper else core[1])) > 1e-6:
                 fail("macro edges", f"{name} is not flush with the {'north' if upper else 'south'} core edge")
 
-        # Edges and channels
+        # Edges, channels and stacks
         site_width = site.getWidth() / dbu
+        everywhere = (-math.inf, -math.inf, math.inf, math.inf)
         for side in ("west", "east", "south", "north"):
             gap = clearance(box, side, boxes.values(), core)
-            if site_width <= gap < CHANNEL:
+            stacked = side in ("south", "north") and clearance(box, side, boxes.values(), everywhere) < CHANNEL
+            if stacked and gap < stack_gap - 1e-6:
+                fail("macro stacks", f"{name} {side} edge lies {gap:.2f} um from the macro stacked on it, "
+                     f"less than {stack_gap} um")
+            elif not stacked and site_width <= gap < CHANNEL:
                 fail("macro edges", f"{name} {side} edge lies {gap:.2f} um from its neighbour")
         pin_side = "west" if pins_west else "east"
         if clearance(box, pin_side, boxes.values(), core) < CHANNEL:

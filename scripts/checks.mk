@@ -3,9 +3,9 @@
 # starts the flow.
 CHECKS_WORK ?= build/checks
 CHECK_CELLS = $(CHECKS_WORK)/cells
-CHECK_TREE_DB = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb) $(FLOW_RESULTS)/4_cts.odb)
-CHECK_LATEST_DB = $(firstword $(wildcard $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/4_cts.odb) $(FLOW_RESULTS)/3_place.odb)
-CHECK_SPEF = $(if $(filter %/6_final.odb,$(CHECK_TREE_DB)),$(wildcard $(FLOW_RESULTS)/6_final.spef))
+CHECK_TREE_DB = $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb) $(FLOW_RESULTS)/4_cts.odb)
+CHECK_LATEST_DB = $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb $(FLOW_RESULTS)/4_cts.odb) $(FLOW_RESULTS)/3_place.odb)
+CHECK_SPEF = $(if $(filter %/6_final.odb,$(CHECK_TREE_DB)),$(wildcard $(FINAL_RESULTS)/6_final.spef))
 
 CHECK_CLOCK = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl CLOCK_DB=$(CHECK_TREE_DB) CLOCK_SPEF=$(CHECK_SPEF) \
 	$(OPENROAD) -threads 8 -exit -no_splash scripts/check_clock.tcl
@@ -15,9 +15,11 @@ CHECK_PYTHON = $(OPENROAD) -threads 1 -python -exit -no_splash
 .PHONY: check-clock check-hold-buffers check-vt check-utilization check-fourstate check-scan
 .PHONY: check-clock-bad check-hold-buffers-bad check-vt-bad check-utilization-bad check-fourstate-bad check-scan-bad
 
-checks: check-clock check-hold-buffers check-vt check-utilization check-fourstate check-scan
+checks: check-clock check-hold-buffers check-vt check-utilization check-fourstate check-scan check-views check-ports \
+	check-power-rules
 
-checks-bad: check-clock-bad check-hold-buffers-bad check-vt-bad check-utilization-bad check-fourstate-bad check-scan-bad
+checks-bad: check-clock-bad check-hold-buffers-bad check-vt-bad check-utilization-bad check-fourstate-bad check-scan-bad \
+	check-views-bad check-ports-bad check-power-rules-bad
 
 check-cell-models:
 	scripts/cell_models.sh $(CHECK_CELLS)
@@ -38,10 +40,10 @@ check-utilization:
 # The final netlist is run once the flow has written it.
 check-fourstate: check-cell-models
 	scripts/check_fourstate.sh $(FLOW_RESULTS)/1_2_yosys.v $(CHECK_CELLS) $(CHECKS_WORK)/fourstate/synth
-	if [ -f $(FLOW_RESULTS)/6_final.v ]; then \
-		scripts/check_fourstate.sh $(FLOW_RESULTS)/6_final.v $(CHECK_CELLS) $(CHECKS_WORK)/fourstate/final; \
+	if [ -f $(FINAL_RESULTS)/6_final.v ]; then \
+		scripts/check_fourstate.sh $(FINAL_RESULTS)/6_final.v $(CHECK_CELLS) $(CHECKS_WORK)/fourstate/final; \
 	else \
-		echo "NOTE fourstate: $(FLOW_RESULTS)/6_final.v is not built yet, so only the synthesized netlist ran"; \
+		echo "NOTE fourstate: $(FINAL_RESULTS)/6_final.v is not built yet, so only the synthesized netlist ran"; \
 	fi
 
 check-scan: check-cell-models

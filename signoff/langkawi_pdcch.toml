@@ -2,10 +2,15 @@ include = ["signoff/langkawi_pdcch.limits.toml", "signoff/ir_sources.toml"]
 design = "design.json"
 patience = 4
 
+# The flow's work folder, which -D flow=... moves for a build elsewhere.
+[vars]
+flow = "build/flow"
+
+# The database handed off is the one after the closing repair on the routed design.
 [files]
-synth = "build/flow/results/asap7/langkawi_pdcch/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/langkawi_pdcch/base/6_final.odb"
-gds = "build/flow/results/asap7/langkawi_pdcch/base/6_final.gds"
+synth = "$flow/results/asap7/langkawi_pdcch/base/1_2_yosys.v"
+odb = "$flow/results/asap7/langkawi_pdcch/eco/6_final.odb"
+gds = "$flow/results/asap7/langkawi_pdcch/eco/6_final.gds"
 
 [[mode]]
 name = "func"

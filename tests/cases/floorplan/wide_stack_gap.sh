@@ -1,0 +1,1 @@
+export MACRO_STACK_GAP='3'
