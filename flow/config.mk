@@ -78,12 +78,23 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 export SLEW_MARGIN = 20
 
 # CLOCK TREE
-# BUFx12f in SLVT is the fastest stage of the kit's clock buffers here (BUFx24 added about 30 ps over
-# the tree). Leaf clusters of at most 30 registers within 40 um take a level off the register tree
-# and keep a leaf from spanning two macro channels. Dummy loads are left out because they only slow
-# the light leaves.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_SL \
-	-sink_clustering_size 30 -sink_clustering_max_diameter 40 -dont_use_dummy_load
+# The trees are built by flow/pre_cts.tcl from the floorplan. Every cluster of at most CTS_LEAF_SIZE
+# registers within CTS_LEAF_DIAMETER um (width plus height) gets its own leaf cell, a copy of its
+# clock gate or a leaf buffer. Above the leaves the tree splits by count into groups of
+# CTS_TREE_FANOUT with the same number of levels on every path, down to about CTS_TREE_BOTTOM leaves
+# a buffer. BUFx12f in SLVT is the fastest stage of the kit's clock buffers here (BUFx16f was 7 ps
+# slower over the tree). Early leaves are then padded with delay cells of about CTS_DELAY_STEP ps
+# each. The tree builder is left with nothing to build.
+export CTS_TREE_CELL = BUFx12f_ASAP7_75t_SL
+export CTS_LEAF_CELL = BUFx8_ASAP7_75t_SL
+export CTS_GATE_CELL = ICGx4_ASAP7_75t_SL
+export CTS_LEAF_SIZE = 16
+export CTS_LEAF_DIAMETER = 30
+export CTS_TREE_FANOUT = 4
+export CTS_TREE_BOTTOM = 16
+export CTS_DELAY_CELL = BUFx2_ASAP7_75t_SL
+export CTS_DELAY_STEP = 17
+export CTS_ARGS = -sink_clustering_enable -buf_list BUFx12f_ASAP7_75t_SL -dont_use_dummy_load
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

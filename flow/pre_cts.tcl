@@ -1,76 +1,246 @@
 set block [ord::get_db_block]
+set ::tree_master [[ord::get_db] findMaster $::env(CTS_TREE_CELL)]
+set ::leaf_master [[ord::get_db] findMaster $::env(CTS_LEAF_CELL)]
+set ::gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+set ::leaf_size [expr {int($::env(CTS_LEAF_SIZE))}]
+set ::leaf_diameter [expr {round($::env(CTS_LEAF_DIAMETER) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set ::fanout [expr {int($::env(CTS_TREE_FANOUT))}]
+set ::bottom [expr {int($::env(CTS_TREE_BOTTOM))}]
+foreach master [list $::tree_master $::leaf_master $::gate_master] name {CTS_TREE_CELL CTS_LEAF_CELL CTS_GATE_CELL} {
+  if {$master eq "NULL"} {
+    error "pre_cts.tcl: no cell $::env($name)"
+  }
+}
 
-# SRAM CLOCK PINS
-# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers
-# that talk to them. Their clock pins leave the net here and join the register tree after it is built.
-set ::sram_clocks {}
-foreach instance [$block getInsts] {
-  if {[[$instance getMaster] getType] ne "BLOCK"} continue
-  set pin [$instance findITerm clk]
-  lappend ::sram_clocks [list $instance [[$pin getNet] getName]]
-  $pin disconnect
+proc place_at {instance x y} {
+  set master [$instance getMaster]
+  $instance setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $instance setPlacementStatus PLACED
 }
-puts "pre_cts.tcl: [llength $::sram_clocks] SRAM clock pins taken off the tree"
 
-# ROOT BUFFER
-# The port's driver is the SDC's BUFx2, and the tree builder puts its roots near the centre of the
-# core, so the port net ran 130 um up the channel and cost 80 to 100 ps. A buffer beside the pin
-# takes over that run.
-set port [$block findBTerm clk]
-set port_net [$port getNet]
-set loads [$port_net getITerms]
-set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clk_root_buffer]
-set root_net [odb::dbNet_create $block clk_root]
-$root_net setSigType CLOCK
-foreach pin $loads {
-  $pin disconnect
-  $pin connect $root_net
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
 }
-[$root findITerm A] connect $port_net
-[$root findITerm Y] connect $root_net
-set pin_box [[lindex [$port getBPins] 0] getBBox]
-$root setLocation [expr {[$pin_box xCenter] - [[$root getMaster] getWidth] / 2}] [[$block getCoreArea] yMin]
-$root setPlacementStatus PLACED
-puts "pre_cts.tcl: clk_root_buffer beside the clk pin drives [llength $loads] loads"
 
-# CLOCK GATES
-# Behind the root buffer the tree builder leaves each clock gate where the placer put it, up to 80 um
-# from its registers, and the gate's own weak output then drives the run to its subtree. Each gate
-# moves to the centroid of its registers instead, pushed to the nearest edge of a macro it falls in.
-set macros {}
-foreach instance [$block getInsts] {
-  if {[[$instance getMaster] getType] eq "BLOCK"} {
-    lappend macros [$instance getBBox]
-  }
+# Box centre of a list of {pin x y} entries.
+proc centre {entries} {
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  return [list [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0}] \
+    [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0}]]
 }
-foreach instance [$block getInsts] {
-  if {![string match ICG* [[$instance getMaster] getName]]} continue
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach pin [[[$instance findITerm GCLK] getNet] getITerms] {
-    if {[$pin isOutputSignal]} continue
-    lassign [[$pin getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-    incr count
-  }
-  if {$count == 0} {
-    error "pre_cts.tcl: clock gate [$instance getName] drives nothing"
-  }
-  set x [expr {round($sum_x / $count)}]
-  set y [expr {round($sum_y / $count)}]
-  foreach box $macros {
-    if {$x <= [$box xMin] || $x >= [$box xMax] || $y <= [$box yMin] || $y >= [$box yMax]} continue
-    set width [[$instance getMaster] getWidth]
-    set height [[$instance getMaster] getHeight]
-    set edges [list \
-      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $width}] $y] \
-      [list [expr {[$box xMax] - $x}] [$box xMax] $y] \
-      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $height}]] \
-      [list [expr {[$box yMax] - $y}] $x [$box yMax]]]
-    lassign [lindex [lsort -integer -index 0 $edges] 0] - x y
-  }
-  $instance setLocation $x $y
-  puts "pre_cts.tcl: [$instance getName] placed at the centroid of its $count registers"
+
+# Splits a list of {pin x y} entries by count across the wider side of their box, the first part
+# taking the given share.
+proc halves {entries {share 0.5}} {
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $entries]
+  set cut [expr {round([llength $sorted] * $share)}]
+  return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
 }
+
+# Clusters of at most limit entries within the leaf diameter (box width plus height), as few as that
+# allows and of nearly equal size. Without the diameter, a gate's scattered registers made leaves up
+# to 90 um across whose clock slew was twice the limit.
+proc clusters {entries limit} {
+  set count [expr {([llength $entries] + $limit - 1) / $limit}]
+  if {$count <= 1} {
+    set xs [lmap entry $entries {lindex $entry 1}]
+    set ys [lmap entry $entries {lindex $entry 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+      - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $entries] == 1 || $span <= $::leaf_diameter} {
+      return [list $entries]
+    }
+    set count 2
+  }
+  set first [expr {$count / 2}]
+  lassign [halves $entries [expr {double($first) / $count}]] low high
+  return [concat [clusters $low $limit] [clusters $high $limit]]
+}
+
+proc split_into {entries parts} {
+  set groups [list $entries]
+  while {[llength $groups] < $parts} {
+    set next {}
+    foreach group $groups {
+      if {[llength $group] > 1} {
+        lappend next {*}[halves $group]
+      } else {
+        lappend next $group
+      }
+    }
+    if {[llength $next] == [llength $groups]} break
+    set groups $next
+  }
+  return $groups
+}
+
+proc distribute {entries level name} {
+  set block [ord::get_db_block]
+  if {$level > 1} {
+    set children {}
+    set index 0
+    foreach group [split_into $entries $::fanout] {
+      lappend children [distribute $group [expr {$level - 1}] "${name}_$index"]
+      incr index
+    }
+    set entries $children
+  }
+  set buffer [odb::dbInst_create $block $::tree_master $name]
+  set net [new_clock_net "${name}_net"]
+  [$buffer findITerm Y] connect $net
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
+  lassign [centre $entries] x y
+  place_at $buffer $x $y
+  return [list [$buffer findITerm A] $x $y]
+}
+
+# Builds the tree of one clock port: a root buffer beside the pin, a leaf cell for every cluster of
+# registers, and the distribution between them.
+proc build_tree {clock} {
+  set block [ord::get_db_block]
+
+  # ROOT BUFFER
+  # The port's driver is the SDC's BUFx2, so a buffer beside the pin takes the run into the core.
+  set port [$block findBTerm $clock]
+  set port_net [$port getNet]
+  set loads [$port_net getITerms]
+  set root [odb::dbInst_create $block $::tree_master ${clock}_root_buffer]
+  set root_net [new_clock_net ${clock}_root]
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $root_net
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xCenter], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$pin_box yCenter], [$core yMin]), [$core yMax])}]
+  place_at $root $x $y
+
+  # LEAVES
+  # Every register is driven by a leaf cell of its own cluster: a copy of its clock gate where it has
+  # one, otherwise a leaf buffer. Each SRAM clock pin gets a leaf buffer beside it. A single gate for
+  # a unit had left 3 to 4 buffer levels below it, spread over up to 180 um.
+  set leaves {}
+  set free {}
+  set sram_buffers {}
+  set gated [dict create]
+  foreach pin $loads {
+    set instance [$pin getInst]
+    set master [$instance getMaster]
+    lassign [$pin getAvgXY] - x y
+    if {$instance eq $root} continue
+    if {[$master getType] eq "BLOCK"} {
+      set buffer [odb::dbInst_create $block $::leaf_master "[$instance getName]_clock_buffer"]
+      set net [new_clock_net "[$instance getName]_clock"]
+      [$buffer findITerm Y] connect $net
+      $pin disconnect
+      $pin connect $net
+      place_at $buffer $x $y
+      lappend leaves [list [$buffer findITerm A] $x $y]
+      lappend sram_buffers $buffer
+    } elseif {[string match ICG* [$master getName]]} {
+      set sinks {}
+      foreach sink [[[$instance findITerm GCLK] getNet] getITerms] {
+        if {[$sink isOutputSignal]} continue
+        lassign [$sink getAvgXY] - sink_x sink_y
+        lappend sinks [list $sink $sink_x $sink_y]
+      }
+      dict set gated $instance $sinks
+    } else {
+      lappend free [list $pin $x $y]
+    }
+  }
+  foreach pin $loads {
+    if {[$pin getNet] eq $port_net && [$pin getInst] ne $root} {
+      $pin disconnect
+    }
+  }
+
+  set index 0
+  foreach cluster [clusters $free $::leaf_size] {
+    set buffer [odb::dbInst_create $block $::leaf_master "${clock}_leaf_$index"]
+    set net [new_clock_net "${clock}_leaf_${index}_net"]
+    [$buffer findITerm Y] connect $net
+    foreach entry $cluster {
+      [lindex $entry 0] connect $net
+    }
+    place_at $buffer {*}[centre $cluster]
+    lappend leaves [list [$buffer findITerm A] {*}[centre $cluster]]
+    incr index
+  }
+  puts "pre_cts.tcl: $clock, [llength $free] registers on $index leaf buffers"
+
+  dict for {gate sinks} $gated {
+    set name [$gate getName]
+    set inputs {}
+    foreach pin [$gate getITerms] {
+      if {[$pin isInputSignal] && [[$pin getMTerm] getName] ne "CLK"} {
+        lappend inputs [[$pin getMTerm] getName] [$pin getNet]
+      }
+    }
+    set index 0
+    foreach cluster [clusters $sinks $::leaf_size] {
+      if {$index == 0} {
+        set copy $gate
+        $copy swapMaster $::gate_master
+        set net [[$copy findITerm GCLK] getNet]
+      } else {
+        set copy [odb::dbInst_create $block $::gate_master "${name}_copy$index"]
+        foreach {terminal input} $inputs {
+          if {$input ne "NULL"} {
+            [$copy findITerm $terminal] connect $input
+          }
+        }
+        set net [new_clock_net "${name}_copy${index}_gclk"]
+        [$copy findITerm GCLK] connect $net
+        foreach entry $cluster {
+          [lindex $entry 0] disconnect
+          [lindex $entry 0] connect $net
+        }
+      }
+      place_at $copy {*}[centre $cluster]
+      lappend leaves [list [$copy findITerm CLK] {*}[centre $cluster]]
+      incr index
+    }
+    puts "pre_cts.tcl: $name drives [llength $sinks] registers as $index copies"
+  }
+
+  # DISTRIBUTION
+  # Above the leaves the tree splits by count into groups of fanout, each driven from the centre of
+  # its group's box, with the same number of levels on every path. The top buffer stands at the
+  # centre of all leaves and is fed from the root buffer.
+  set levels 1
+  for {set reach $::bottom} {$reach < [llength $leaves]} {set reach [expr {$reach * $::fanout}]} {
+    incr levels
+  }
+  set top [distribute $leaves $levels ${clock}_tree]
+  [lindex $top 0] connect $root_net
+
+  # Each SRAM pin lies at the outer end of a macro channel, so its leaf came 15 to 25 ps after the
+  # registers that talk to it. Its buffer is fed a level higher up instead.
+  foreach buffer $sram_buffers {
+    set input [$buffer findITerm A]
+    set parent [[$input getNet] getFirstOutput]
+    if {$parent eq "NULL"} continue
+    set upper [[[$parent getInst] findITerm A] getNet]
+    if {$upper eq "NULL" || $upper eq $root_net} continue
+    $input disconnect
+    $input connect $upper
+  }
+  puts "pre_cts.tcl: $clock, [llength $leaves] leaves under $levels levels of fanout $::fanout"
+}
+
+# TREES
+# Both clocks get their trees here. The tree builder is then given only the port net of host_clk,
+# whose one load is the root buffer, so that it adds nothing.
+build_tree clk
+build_tree host_clk
+set host_net [[$block findBTerm host_clk] getNet]
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets [$host_net getName]"
