@@ -126,7 +126,9 @@ and the sign-off command.
      - The ``re_`` and ``llr_`` ports are also timed, setup and hold, against
        a virtual clock that arrives 350 ps after the ``clk`` pin edge. The
        mean-arrival budgets stay for sign-off.
-     - the flow's timing reports in both sets; timing at the first full pass
+     - ``make check-ports`` on the final database with its SPEF, setup and
+       hold at SS and FF in a session each (doc/integration.rst); its bad
+       input puts the chip clock at 500 ps and must fail
    * - C2
      - A synchronous reset never reaches flops behind a closed clock gate. A
        valid bit that powers up at 1 behind the lane gate survives reset and

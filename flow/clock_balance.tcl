@@ -4,6 +4,11 @@ if {$delay_master eq "NULL"} {
   error "clock_balance.tcl: no cell $::env(CTS_DELAY_CELL)"
 }
 
+# The clock nets route on MIN_CLK_ROUTING_LAYER and up, so their estimate takes that layer. With the
+# platform's M4 and the M5 estimate, global route read the tree 88 ps later and 79 ps more skewed
+# than the estimate that it was balanced with.
+set_wire_rc -clock -layer $::env(MIN_CLK_ROUTING_LAYER)
+
 # LEAF ARRIVALS
 # Each leaf cell (leaf buffer, gate copy or SRAM buffer) is judged by the mean arrival at its sinks,
 # with placement parasitics at the slow corner.

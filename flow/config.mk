@@ -82,9 +82,12 @@ export SLEW_MARGIN = 20
 # registers within CTS_LEAF_DIAMETER um (width plus height) gets its own leaf cell, a copy of its
 # clock gate or a leaf buffer. Above the leaves the tree splits by count into groups of
 # CTS_TREE_FANOUT with the same number of levels on every path, down to about CTS_TREE_BOTTOM leaves
-# a buffer. BUFx12f in SLVT is the fastest stage of the kit's clock buffers here (BUFx16f was 7 ps
-# slower over the tree). Early leaves are then padded with delay cells of about CTS_DELAY_STEP ps
-# each. The tree builder is left with nothing to build.
+# a buffer, and a bottom buffer whose legs add up to more than CTS_TREE_WIDE_LENGTH um is the wide
+# cell. BUFx12f in SLVT is the fastest stage of the kit's clock buffers here (BUFx16f and BUFx24
+# throughout were 7 to 17 ps slower over the tree). Early leaves are then padded with delay cells of
+# about CTS_DELAY_STEP ps each, balanced with the clock wires on MIN_CLK_ROUTING_LAYER, where they
+# route. The tree builder is left with nothing to build.
+export MIN_CLK_ROUTING_LAYER = M6
 export CTS_TREE_CELL = BUFx12f_ASAP7_75t_SL
 export CTS_LEAF_CELL = BUFx8_ASAP7_75t_SL
 export CTS_GATE_CELL = ICGx4_ASAP7_75t_SL
@@ -92,6 +95,8 @@ export CTS_LEAF_SIZE = 16
 export CTS_LEAF_DIAMETER = 30
 export CTS_TREE_FANOUT = 4
 export CTS_TREE_BOTTOM = 16
+export CTS_TREE_WIDE_CELL = BUFx16f_ASAP7_75t_SL
+export CTS_TREE_WIDE_LENGTH = 400
 export CTS_DELAY_CELL = BUFx2_ASAP7_75t_SL
 export CTS_DELAY_STEP = 17
 export CTS_ARGS = -sink_clustering_enable -buf_list BUFx12f_ASAP7_75t_SL -dont_use_dummy_load

@@ -6,7 +6,10 @@ set ::leaf_size [expr {int($::env(CTS_LEAF_SIZE))}]
 set ::leaf_diameter [expr {round($::env(CTS_LEAF_DIAMETER) * [[ord::get_db_block] getDbUnitsPerMicron])}]
 set ::fanout [expr {int($::env(CTS_TREE_FANOUT))}]
 set ::bottom [expr {int($::env(CTS_TREE_BOTTOM))}]
-foreach master [list $::tree_master $::leaf_master $::gate_master] name {CTS_TREE_CELL CTS_LEAF_CELL CTS_GATE_CELL} {
+set ::wide_master [[ord::get_db] findMaster $::env(CTS_TREE_WIDE_CELL)]
+set ::wide_length [expr {round($::env(CTS_TREE_WIDE_LENGTH) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+foreach master [list $::tree_master $::wide_master $::leaf_master $::gate_master] \
+  name {CTS_TREE_CELL CTS_TREE_WIDE_CELL CTS_LEAF_CELL CTS_GATE_CELL} {
   if {$master eq "NULL"} {
     error "pre_cts.tcl: no cell $::env($name)"
   }
@@ -44,24 +47,23 @@ proc halves {entries {share 0.5}} {
   return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
 }
 
-# Clusters of at most limit entries within the leaf diameter (box width plus height), as few as that
-# allows and of nearly equal size. Without the diameter, a gate's scattered registers made leaves up
-# to 90 um across whose clock slew was twice the limit.
-proc clusters {entries limit} {
+# Clusters of at most limit entries within the given diameter (box width plus height), as few as that
+# allows and of nearly equal size.
+proc clusters {entries limit diameter} {
   set count [expr {([llength $entries] + $limit - 1) / $limit}]
   if {$count <= 1} {
     set xs [lmap entry $entries {lindex $entry 1}]
     set ys [lmap entry $entries {lindex $entry 2}]
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
       - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $entries] == 1 || $span <= $::leaf_diameter} {
+    if {[llength $entries] == 1 || $span <= $diameter} {
       return [list $entries]
     }
     set count 2
   }
   set first [expr {$count / 2}]
   lassign [halves $entries [expr {double($first) / $count}]] low high
-  return [concat [clusters $low $limit] [clusters $high $limit]]
+  return [concat [clusters $low $limit $diameter] [clusters $high $limit $diameter]]
 }
 
 proc split_into {entries parts} {
@@ -81,6 +83,10 @@ proc split_into {entries parts} {
   return $groups
 }
 
+# Returns the input of the buffer that drives the entries. A bottom buffer whose legs add up to more
+# than the wide length gets the wide cell, because a bottom net across a macro channel left gate
+# copies with 77 ps of clock slew at TT. Wide cells higher up, or split bottom nets, made every path
+# slower.
 proc distribute {entries level name} {
   set block [ord::get_db_block]
   if {$level > 1} {
@@ -92,13 +98,18 @@ proc distribute {entries level name} {
     }
     set entries $children
   }
-  set buffer [odb::dbInst_create $block $::tree_master $name]
+  lassign [centre $entries] x y
+  set length 0
+  foreach entry $entries {
+    set length [expr {$length + abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+  }
+  set master [expr {$level == 1 && $length > $::wide_length ? $::wide_master : $::tree_master}]
+  set buffer [odb::dbInst_create $block $master $name]
   set net [new_clock_net "${name}_net"]
   [$buffer findITerm Y] connect $net
   foreach entry $entries {
     [lindex $entry 0] connect $net
   }
-  lassign [centre $entries] x y
   place_at $buffer $x $y
   return [list [$buffer findITerm A] $x $y]
 }
@@ -164,7 +175,7 @@ proc build_tree {clock} {
   }
 
   set index 0
-  foreach cluster [clusters $free $::leaf_size] {
+  foreach cluster [clusters $free $::leaf_size $::leaf_diameter] {
     set buffer [odb::dbInst_create $block $::leaf_master "${clock}_leaf_$index"]
     set net [new_clock_net "${clock}_leaf_${index}_net"]
     [$buffer findITerm Y] connect $net
@@ -186,7 +197,7 @@ proc build_tree {clock} {
       }
     }
     set index 0
-    foreach cluster [clusters $sinks $::leaf_size] {
+    foreach cluster [clusters $sinks $::leaf_size $::leaf_diameter] {
       if {$index == 0} {
         set copy $gate
         $copy swapMaster $::gate_master

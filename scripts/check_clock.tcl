@@ -60,7 +60,18 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [get_clocks {clk host_clk}]
 
-if {$spef ne ""} {
+# With CLOCK_GLOBAL_ROUTE set, the database is routed globally again with the flow's layer settings,
+# and the tree is judged with those parasitics before detailed routing.
+if {[info exists ::env(CLOCK_GLOBAL_ROUTE)] && $::env(CLOCK_GLOBAL_ROUTE) ne ""} {
+  foreach name {FASTROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER} {
+    set ::env($name) [flow_setting $::env(FLOW_VARS) $name]
+  }
+  source $::env(LAYER_PARASITICS_FILE)
+  source $::env(FASTROUTE_TCL)
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  set parasitics "from global routing on $::env(MIN_CLK_ROUTING_LAYER) and up for the clock"
+} elseif {$spef ne ""} {
   read_spef $spef
   set parasitics "extracted ([file tail $spef])"
 } else {

@@ -44,7 +44,7 @@ def main():
         area = master.getWidth() * master.getHeight() / dbu / dbu
         cells += area
         name = instance.getName()
-        tree = tree or name.startswith("clkbuf_")
+        tree = tree or name.startswith(("clkbuf_", "clk_root_buffer"))
         if HOLD_NAME.match(name):
             hold += area
             count += 1

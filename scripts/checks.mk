@@ -12,7 +12,7 @@ CHECK_CLOCK = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl CLOCK_DB=$(CHECK_TREE_DB) CLOCK
 CHECK_PYTHON = $(OPENROAD) -threads 1 -python -exit -no_splash
 
 .PHONY: checks checks-bad check-cell-models
-.PHONY: check-clock check-hold-buffers check-vt check-utilization check-fourstate check-scan
+.PHONY: check-clock check-clock-grt clock-levels check-hold-buffers check-vt check-utilization check-fourstate check-scan
 .PHONY: check-clock-bad check-hold-buffers-bad check-vt-bad check-utilization-bad check-fourstate-bad check-scan-bad
 
 checks: check-clock check-hold-buffers check-vt check-utilization check-fourstate check-scan check-views check-ports \
@@ -27,6 +27,16 @@ check-cell-models:
 # TARGETS
 check-clock:
 	$(CHECK_CLOCK)
+
+# The tree on the globally routed database, before detailed routing; a figure for the run records.
+check-clock-grt:
+	FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl CLOCK_DB=$(FLOW_RESULTS)/5_1_grt.odb CLOCK_GLOBAL_ROUTE=1 \
+		$(OPENROAD) -threads 8 -exit -no_splash scripts/check_clock.tcl
+
+# The clock tree's arrivals and stage delays by level, for the run records.
+clock-levels:
+	FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl CLOCK_DB=$(CHECK_TREE_DB) CLOCK_SPEF=$(CHECK_SPEF) \
+		$(OPENROAD) -threads 8 -exit -no_splash scripts/clock_levels.tcl
 
 check-hold-buffers:
 	$(CHECK_PYTHON) scripts/check_hold_buffers.py $(CHECK_TREE_DB)
