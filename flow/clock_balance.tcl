@@ -5,8 +5,8 @@ if {$delay_master eq "NULL"} {
 }
 
 # The clock nets route on MIN_CLK_ROUTING_LAYER and up, so their estimate takes that layer. With the
-# platform's M4 and the M5 estimate, global route read the tree 88 ps later and 79 ps more skewed
-# than the estimate that it was balanced with.
+# clock on M4 and up and an M5 estimate, global routing read the tree 88 ps later and 79 ps more
+# skewed than the estimate that it was balanced with.
 set_wire_rc -clock -layer $::env(MIN_CLK_ROUTING_LAYER)
 
 # LEAF ARRIVALS

@@ -67,6 +67,10 @@ export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# Clock nets route on M6 and M7. On the platform's M4 and up, global routing read a tree 88 ps later
+# than its estimate. The floorplan stage sets the routing layers for every later stage.
+export MIN_CLK_ROUTING_LAYER = M6
+
 # PLACEMENT
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
@@ -87,7 +91,6 @@ export SLEW_MARGIN = 20
 # throughout were 7 to 17 ps slower over the tree). Early leaves are then padded with delay cells of
 # about CTS_DELAY_STEP ps each, balanced with the clock wires on MIN_CLK_ROUTING_LAYER, where they
 # route. The tree builder is left with nothing to build.
-export MIN_CLK_ROUTING_LAYER = M6
 export CTS_TREE_CELL = BUFx12f_ASAP7_75t_SL
 export CTS_LEAF_CELL = BUFx8_ASAP7_75t_SL
 export CTS_GATE_CELL = ICGx4_ASAP7_75t_SL
