@@ -485,9 +485,13 @@ Data flow runs west to east: RE pins on the west edge, LLR pins on the east.
 * The estimate macros stand two high at the west end of each row, beside the
   estimator, with pins facing west, and the weight macros two high at the east
   end, beside the lane, with pins facing east. Each abuts the first or last
-  data macro of its row.
-* Every macro edge abuts a core edge or another macro, or lies at least 14 um
-  from both, so that no short row is left without taps.
+  data macro of its row. The two macros of a stack keep a gap of 1 um, on the
+  M4 track grid, because the read-data pins next to their shared edge had no
+  clean access where they abutted (four M4 spacing markers in R06).
+* Every macro edge abuts a core edge or another macro, lies at least 14 um
+  from both, or faces its stacked neighbour across the 1 um gap, which is
+  inside both macros' halos and holds no row, so that no short row is left
+  without taps.
 * The core area comes from 52% utilization of the scan netlist's cells plus
   macros. The core height is the larger of the macro stack (two 84 um rows and
   a central channel of at least 20 um) and the height that gives a 1.6:1

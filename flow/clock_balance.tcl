@@ -80,3 +80,33 @@ foreach clock {clk host_clk} {
   }
 }
 puts "clock_balance.tcl: $padded delay cells in front of early leaves"
+
+# INSERTION
+# The chip tree is balanced to 350 ps, and the west and east ports are timed against a clock that
+# arrives then. A tree much earlier than that takes its difference out of the output hold of the LLR
+# ports (15 ps short after the tree at 303 ps), so delay cells between the clk pin and the root buffer
+# bring the latest leaf up to CTS_INSERTION_TARGET.
+set arrivals [leaf_arrivals clk]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set count [expr {max(0, int(($::env(CTS_INSERTION_TARGET) - $latest) / $step))}]
+set root [$block findInst clk_root_buffer]
+set input [$root findITerm A]
+lassign [$input getAvgXY] - x y
+for {set index 0} {$index < $count} {incr index} {
+  set net [$input getNet]
+  set cell [odb::dbInst_create $block $delay_master "clk_root_delay_$index"]
+  set output [odb::dbNet_create $block "clk_root_delay_${index}_net"]
+  $output setSigType CLOCK
+  $input disconnect
+  $input connect $output
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  $cell setLocation [expr {round($x)}] [expr {round($y)}]
+  $cell setPlacementStatus PLACED
+}
+if {$count > 0} {
+  detailed_placement
+}
+set arrivals [leaf_arrivals clk]
+puts [format "clock_balance.tcl: %d delay cells at the root, latest leaf %.1f ps against a target of %.1f ps" \
+  $count [tcl::mathfunc::max {*}[dict values $arrivals]] $::env(CTS_INSERTION_TARGET)]

@@ -90,7 +90,8 @@ export SLEW_MARGIN = 20
 # cell. BUFx12f in SLVT is the fastest stage of the kit's clock buffers here (BUFx16f and BUFx24
 # throughout were 7 to 17 ps slower over the tree). Early leaves are then padded with delay cells of
 # about CTS_DELAY_STEP ps each, balanced with the clock wires on MIN_CLK_ROUTING_LAYER, where they
-# route. The tree builder is left with nothing to build.
+# route, and the root is delayed until the latest leaf is close to CTS_INSERTION_TARGET ps, 20 ps
+# under the chip tree's 350 ps. The tree builder is left with nothing to build.
 export CTS_TREE_CELL = BUFx12f_ASAP7_75t_SL
 export CTS_LEAF_CELL = BUFx8_ASAP7_75t_SL
 export CTS_GATE_CELL = ICGx4_ASAP7_75t_SL
@@ -102,6 +103,7 @@ export CTS_TREE_WIDE_CELL = BUFx16f_ASAP7_75t_SL
 export CTS_TREE_WIDE_LENGTH = 400
 export CTS_DELAY_CELL = BUFx2_ASAP7_75t_SL
 export CTS_DELAY_STEP = 17
+export CTS_INSERTION_TARGET = 330
 export CTS_ARGS = -sink_clustering_enable -buf_list BUFx12f_ASAP7_75t_SL -dont_use_dummy_load
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

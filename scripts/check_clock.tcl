@@ -76,8 +76,10 @@ if {[info exists ::env(CLOCK_GLOBAL_ROUTE)] && $::env(CLOCK_GLOBAL_ROUTE) ne ""}
   set parasitics "extracted ([file tail $spef])"
 } else {
   source $::env(LAYER_PARASITICS_FILE)
+  set clock_layer [flow_setting $::env(FLOW_VARS) MIN_CLK_ROUTING_LAYER]
+  set_wire_rc -clock -layer $clock_layer
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, clock wires on $clock_layer"
 }
 report_worst_slack -max > /dev/null
 

@@ -48,6 +48,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 # less the arrival at its input, late rise at SS.
 proc level {name master} {
   switch -glob -- $name {
+    clk_root_delay_* { return "0 root delay" }
     clk_root_buffer { return "1 root buffer at the pin" }
     clk_delay_* { return "6 padding" }
     *_clock_buffer { return "5 leaf (SRAM buffer)" }
