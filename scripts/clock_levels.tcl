@@ -39,6 +39,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   set parasitics "extracted ([file tail $::env(CLOCK_SPEF)])"
 } else {
   source $::env(LAYER_PARASITICS_FILE)
+  set_wire_rc -clock -layer [flow_setting $::env(FLOW_VARS) MIN_CLK_ROUTING_LAYER]
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
