@@ -101,6 +101,34 @@ foreach port [$block getBTerms] {
 }
 puts "eco.tcl: $index scan outputs buffered"
 
+# ROOT DELAY
+# The tree was delayed at its root to about 330 ps with placement parasitics. Where the routed tree's
+# latest register comes within 10 ps of the specification's 350 ps, the root's delay cells come out
+# again one at a time, each moving every sink by the same amount.
+set registers [all_registers -clock clk -edge_triggered -clock_pins]
+set latest 0.0
+foreach pin $registers {
+  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+}
+puts [format "eco.tcl: latest clk register or SRAM clock pin at %.1f ps" $latest]
+set root [$block findInst clk_root_buffer]
+while {$latest > 340.0} {
+  set input [$root findITerm A]
+  set delay [[$input getNet] getFirstOutput]
+  if {$delay eq "NULL" || ![string match clk_root_delay_* [[$delay getInst] getName]]} break
+  set cell [$delay getInst]
+  set upstream [[$cell findITerm A] getNet]
+  set step [expr {[get_property [get_pins [$cell getName]/Y] arrival_max_rise] - \
+    [get_property [get_pins [$cell getName]/A] arrival_max_rise]}]
+  set output [$input getNet]
+  $input disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  $input connect $upstream
+  set latest [expr {$latest - $step}]
+  puts [format "eco.tcl: root delay cell removed, latest about %.1f ps" $latest]
+}
+
 # TIMING REPAIR
 # The routed parasitics leave 28 pins over the slew limit, which the flow's estimates did not show.
 repair_design -verbose
