@@ -129,6 +129,37 @@ while {$latest > 340.0} {
   puts [format "eco.tcl: root delay cell removed, latest about %.1f ps" $latest]
 }
 
+# LATE LEAVES
+# Routed, the tree came out faster than its estimate except where a bottom net crosses a macro to a
+# leaf in a channel: five leaves arrived 12 to 22 ps after the 99th percentile of the leaves and set
+# the skew. A leaf more than 10 ps after that percentile is fed from the level above its bottom
+# buffer instead, which takes one stage and the long leg out of its path.
+set leaf_arrivals [dict create]
+foreach pin $registers {
+  set sink [sta::sta_to_db_pin $pin]
+  set leaf [[[$sink getNet] getFirstOutput] getInst]
+  set arrival [get_property $pin arrival_max_rise]
+  if {![dict exists $leaf_arrivals $leaf] || $arrival > [dict get $leaf_arrivals $leaf]} {
+    dict set leaf_arrivals $leaf $arrival
+  }
+}
+set sorted [lsort -real [dict values $leaf_arrivals]]
+set percentile [lindex $sorted [expr {int(0.99 * ([llength $sorted] - 1))}]]
+set moved 0
+dict for {leaf arrival} $leaf_arrivals {
+  if {$arrival <= $percentile + 10.0} continue
+  set input [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
+  set bottom [[$input getNet] getFirstOutput]
+  if {$bottom eq "NULL" || ![string match clk_tree* [[$bottom getInst] getName]]} continue
+  set upper [[[$bottom getInst] findITerm A] getNet]
+  $input disconnect
+  $input connect $upper
+  puts [format "eco.tcl: %s at %.1f ps, 99th percentile %.1f ps, now fed from %s" [$leaf getName] $arrival \
+    $percentile [$upper getName]]
+  incr moved
+}
+puts "eco.tcl: $moved late leaves fed a level higher up"
+
 # TIMING REPAIR
 # The routed parasitics leave 28 pins over the slew limit, which the flow's estimates did not show.
 repair_design -verbose
