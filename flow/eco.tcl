@@ -200,18 +200,31 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Hold repair leaves a few endpoints in every round (RSZ-0064), and a delay cell of their own in front
-# of each mends them.
+# of each mends them. An endpoint whose setup slack could not take the cell's delay at SS is left as it
+# is: the LLR outputs' hold against the chip clock, held at 350 ps at FF too, meets their setup budget
+# there, and a cell on them cost 1.1 ps of setup.
 set index 0
+set left {}
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
   set endpoint [get_property $path endpoint]
+  set name [get_full_name $endpoint]
+  set to [expr {[$endpoint is_top_level_port] ? [get_ports $name] : [get_pins $name]}]
+  set setup [get_property [lindex [find_timing_paths -path_delay max -to $to] 0] slack]
+  if {$setup < 40.0} {
+    lappend left [format "%s (hold %.1f ps, setup %.1f ps)" $name [get_property $path slack] $setup]
+    continue
+  }
   if {[$endpoint is_top_level_port]} {
-    insert_before [$block findBTerm [get_full_name $endpoint]] eco_hold_$index
+    insert_before [$block findBTerm $name] eco_hold_$index
   } else {
     insert_before [sta::sta_to_db_pin $endpoint] eco_hold_$index
   }
   incr index
 }
-puts "eco.tcl: $index endpoints given a delay cell"
+puts "eco.tcl: $index endpoints given a delay cell, [llength $left] left for want of setup slack"
+foreach entry $left {
+  puts "eco.tcl: hold left at $entry"
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
