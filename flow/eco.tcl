@@ -209,7 +209,8 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
   set endpoint [get_property $path endpoint]
   set name [get_full_name $endpoint]
   set to [expr {[$endpoint is_top_level_port] ? [get_ports $name] : [get_pins $name]}]
-  set setup [get_property [lindex [find_timing_paths -path_delay max -to $to] 0] slack]
+  set setup_paths [find_timing_paths -path_delay max -to $to]
+  set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
   if {$setup < 40.0} {
     lappend left [format "%s (hold %.1f ps, setup %.1f ps)" $name [get_property $path slack] $setup]
     continue
