@@ -203,22 +203,27 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 # of each mends them. An endpoint whose setup slack could not take the cell's delay at SS is left as it
 # is: the LLR outputs' hold against the chip clock, held at 350 ps at FF too, meets their setup budget
 # there, and a cell on them cost 1.1 ps of setup.
-set index 0
-set left {}
+# The endpoints are listed first, because a later find_timing_paths frees the paths of an earlier one.
+set misses {}
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
   set endpoint [get_property $path endpoint]
-  set name [get_full_name $endpoint]
-  set to [expr {[$endpoint is_top_level_port] ? [get_ports $name] : [get_pins $name]}]
+  lappend misses [list [get_full_name $endpoint] [$endpoint is_top_level_port] [get_property $path slack]]
+}
+set index 0
+set left {}
+foreach miss $misses {
+  lassign $miss name port hold
+  set to [expr {$port ? [get_ports $name] : [get_pins $name]}]
   set setup_paths [find_timing_paths -path_delay max -to $to]
   set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
   if {$setup < 40.0} {
-    lappend left [format "%s (hold %.1f ps, setup %.1f ps)" $name [get_property $path slack] $setup]
+    lappend left [format "%s (hold %.1f ps, setup %.1f ps)" $name $hold $setup]
     continue
   }
-  if {[$endpoint is_top_level_port]} {
+  if {$port} {
     insert_before [$block findBTerm $name] eco_hold_$index
   } else {
-    insert_before [sta::sta_to_db_pin $endpoint] eco_hold_$index
+    insert_before [sta::sta_to_db_pin [get_pins $name]] eco_hold_$index
   }
   incr index
 }
