@@ -285,7 +285,24 @@ foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
 
 # ROUTING
 global_route -end_incremental
-detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# The router can stop on a pin of an untouched net that lost its access point to a cell moved beside
+# it (DRT-1231, seen on R08 ten minutes in). Every signal wire is then taken up, the guides kept, and
+# the route runs once more.
+if {[catch {detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  puts "eco.tcl: a pin without access point stopped the router, $unrouted nets unrouted, routing again"
+  detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
