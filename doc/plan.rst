@@ -376,14 +376,54 @@ Clocks, resets and test
 
 Clocks
    One tree from ``clk`` reaches every core flop and all 22 SRAM clock pins,
-   with insertion at most 350 ps and skew at most 80 ps at SS. SRAM clock pins
-   hang on the register tree, not on a separate macro tree, and may arrive up
-   to about 40 ps before the flops that launch their inputs, which helps SRAM
-   input hold. ``host_clk`` clocks only the register port's host-side
-   registers near the north edge.
+   with insertion at most 350 ps and skew at most 80 ps at SS. The chip tree
+   is balanced to 350 ps, so the block's insertion is held close to it,
+   at about 330 ps, rather than as low as it will go. ``host_clk`` clocks only
+   the register port's host-side registers near the north edge.
+
+Clock tree
+   The tree is built by the flow's own script from the floorplan, with the
+   same number of stages on every path from the ``clk`` pin to a register:
+
+   * a root buffer beside the pin, at the middle of the south edge, and
+     delay cells in front of it that set the insertion;
+   * a trunk of about 110 um to the top buffer at the centre of the leaves;
+   * three distribution levels of fanout 4, split by register count, each
+     buffer (``BUFx12f`` SLVT) at the centre of its group;
+   * one leaf cell for every cluster of at most 16 registers within 30 um:
+     a copy of the unit's clock gate (``ICGx4`` SLVT) where the registers are
+     gated, otherwise a leaf buffer (``BUFx8`` SLVT). Each SRAM clock pin has
+     a buffer beside it, fed a level higher up, because the pins lie at the
+     outer ends of the channels;
+   * delay cells (``BUFx2`` SLVT, about 17 ps) in front of early leaves, up to
+     the latest.
+
+   The clock nets route on M6 and M7. The budget by level below comes from
+   the stage delays of run R08 after the tree, at SS with placement
+   parasitics and the clock wires on M6.
+
+   ====================================  =====  ===============  ============
+   level                                 cells  cell delay (ps)  arrival (ps)
+   ====================================  =====  ===============  ============
+   root delay at the pin                 1      21               23
+   root buffer                           1      22               45
+   top buffer, after a 110 um trunk      1      35               100
+   distribution level 1                  4      36 to 38         166 to 170
+   distribution level 2                  16     28 to 36         204 to 226
+   distribution level 3                  64     22 to 35         231 to 271
+   padding in front of early leaves      1,280  16 to 27         up to 297
+   leaf, gate copy or buffer             855    17 to 37         295 to 318
+   ====================================  =====  ===============  ============
+
+   The arrival is at each level's output, counted from the pin's edge, and
+   the gap between two levels beyond the cell delay is the wire that the
+   upper level drives: about 20 ps on the trunk and 30 ps on the legs of
+   level 1. SRAM clock pins arrive with the registers (297 to 312 ps against
+   296 to 318 ps), so SRAM input hold needs no early clock.
 
 Clock gates
-   Each unit's gate (an ``ICGx1_ASAP7_75t_L`` behind ``clock_gate``) is
+   Each unit's gate (a clock-gating cell behind ``clock_gate``, cloned at
+   the leaves of the tree as above) is
    enabled by the unit's own busy state: the estimator during reception, the
    CORDICs and loop while a residual is in flight, the weight generator from
    its first partial sum to its last weight write, and the lanes from one

@@ -22,7 +22,16 @@ R06   same, after place-repair   placement   +0.2      0.0       --        --   
 R06   same                       clock tree  +0.1      0.0       repaired  --          --     --
 R06   same                       global rt.  -12.7     -0.05     repaired  0           --     --
 R06   same, sign-off             routed      -23.2     -0.11     -8.6 FF   0           4      38,558
+R08   closure build              placement   -115.4    -1.21     --        --          --     --
+R08   first tree of its own      clock tree  +0.1      0.0       -15.4     --          --     --
+R08   same, clock on M4 and up   global rt.  -10.7     -0.04     not kept  0           --     --
+R08   clock on M6, root delay    clock tree  +0.0      0.0       -7.3      --          --     --
+R08   same                       global rt.  -1.8      -0.005    -2.0      0           --     38,927
 ====  =========================  ==========  ========  ========  ========  ==========  =====  ==========
+
+The hold column gives what the flow's hold repair left, worst over both
+corners, where it did not close. R08's record (``runs/r08_closure.rst``)
+gives the clock tree's figures at each stage.
 
 Area in the R06 sign-off row is the standard-cell area of the sign-off
 command plus the macros. Its DRC column counts the router's markers, the
