@@ -13,9 +13,7 @@ FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/langkawi_pdcch/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/langkawi_pdcch/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/eco
-# The database handed off. The closing repair's result is not: on R08 its detailed route had to
-# start again from the guides and left 46 markers, 32 of them shorts, where the base route had none.
-FINAL_RESULTS = $(FLOW_RESULTS)
+FINAL_RESULTS = $(ECO_RESULTS)
 
 # The platform config overwrites DONT_USE_CELLS, so the full list goes on the command line. DFFHQx4 has
 # no scan twin, and barring it makes synthesis map every register to DFFHQN.
@@ -36,7 +34,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
-close: $(ECO_RESULTS)/6_final.gds
+close: $(ECO_RESULTS)/6_final.odb
 gds final-gds: $(FINAL_RESULTS)/6_final.gds
 
 flow-vars:
@@ -88,10 +86,10 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
 # CLOSING REPAIR
-# The closing repair mends the routed database with its extracted parasitics at the slow and fast
+# The last stage mends the routed database with its extracted parasitics at the slow and fast
 # corners, reroutes what it changed, and hands the result to the flow's final stage as a variant of
-# its own, which extracts it, writes its DEF and netlist and streams its GDS. It is run by make close
-# and is not handed off (see FINAL_RESULTS).
+# its own, which extracts it, writes its DEF and netlist and streams its GDS. Sign-off, the hand-off
+# views and the project's own checks read that variant.
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/eco
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/base

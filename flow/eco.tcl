@@ -101,6 +101,28 @@ foreach port [$block getBTerms] {
 }
 puts "eco.tcl: $index scan outputs buffered"
 
+# A scan input whose net reaches its chain's first register with no buffer gets one beside the pin.
+set index 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || ![string match scan_in* [$port getName]]} continue
+  set net [$port getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)] eco_input_$index]
+  set other [odb::dbNet_create $block eco_input_${index}_net]
+  foreach pin $loads {
+    $pin disconnect
+    $pin connect $other
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $other
+  lassign [$port getFirstPinLocation] - x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "eco.tcl: $index scan inputs buffered"
+
 # ROOT DELAY
 # The tree was delayed at its root to about 330 ps with placement parasitics. Where the routed tree's
 # latest register comes within 10 ps of the specification's 350 ps, the root's delay cells come out
@@ -161,11 +183,10 @@ dict for {leaf arrival} $leaf_arrivals {
 puts "eco.tcl: $moved late leaves fed a level higher up"
 
 # TIMING REPAIR
-# The routed parasitics leave 28 pins over the slew limit, which the flow's estimates did not show.
-repair_design -verbose
-
-# repair_design estimates wires where no estimate was made, so it misses some of those pins. Each
-# driver that still leaves a pin over the limit is sized up to the next drive of its family.
+# Only what the routed database misses is mended, cell by cell. On R08, repair_design and
+# repair_timing over the whole design changed 307 cells, and the router then stopped on a pin without
+# access point (DRT-1231) and, started again from the guides, left 46 markers. Each driver that
+# leaves a pin over the slew limit is sized up to the next drive of its family.
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set report [sta::redirect_string_end]
@@ -196,13 +217,10 @@ foreach instance $drivers {
   }
 }
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# Hold repair leaves a few endpoints in every round (RSZ-0064), and a delay cell of their own in front
-# of each mends them. An endpoint whose setup slack could not take the cell's delay at SS is left as it
-# is: the LLR outputs' hold against the chip clock, held at 350 ps at FF too, meets their setup budget
-# there, and a cell on them cost 1.1 ps of setup.
+# Each endpoint short of hold gets a delay cell of its own in front of it. An endpoint whose setup
+# slack could not take the cell's delay at SS is left as it is: the LLR outputs' hold against the chip
+# clock, held at 350 ps at FF too, meets their setup budget there, and a cell on them cost 1.1 ps of
+# setup.
 # The endpoints are listed first, because a later find_timing_paths frees the paths of an earlier one.
 set misses {}
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
