@@ -107,7 +107,7 @@ foreach port [$block getBTerms] {
   if {[$port getIoType] ne "INPUT" || ![string match scan_in* [$port getName]]} continue
   set net [$port getNet]
   set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)] eco_input_$index]
   set other [odb::dbNet_create $block eco_input_${index}_net]
   foreach pin $loads {
