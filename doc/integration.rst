@@ -41,9 +41,9 @@ delay to every arc.
 The SRAM macros have a typical view only. Every SRAM timing, power and IR
 figure below is therefore an estimate.
 
-Figures are given for the routed database of run R06 and for the R07
-database, which is R06 after the ECO's second run. The column of the final
-run is filled in from its records once it has run.
+Figures are given for the database handed off, run R08 after its closing
+repair (the release build of commit d640ff6), and for comparison for the
+routed database of run R06 and for R07, which is R06 after an ECO.
 
 Pins
 ----
@@ -93,13 +93,13 @@ any negative slack and on any ``re_`` or ``llr_`` port without a path
 against ``clk_chip``.
 
 ================  ===========================  ===========================  =========
-check-ports       R06                          R07                          final run
+check-ports       R06                          R07                          R08
 ================  ===========================  ===========================  =========
-SS setup, worst   +53.4 ps, ``llr_ready``      +44.2 ps, ``llr_data[19]``   not run
-SS hold, worst    +90.5 ps, ``re_sos``         +115.8 ps, ``re_sos``        not run
-FF setup, worst   +104.9 ps, ``llr_ready``     +106.6 ps, ``llr_ready``     not run
-FF hold, worst    -14.6 ps, ``llr_data[1]``    +4.8 ps, ``llr_data[8]``     not run
-result            fail (15 outputs, FF hold)   pass                         not run
+SS setup, worst   +53.4 ps, ``llr_ready``      +44.2 ps, ``llr_data[19]``   +6.0 ps, ``llr_ready``
+SS hold, worst    +90.5 ps, ``re_sos``         +115.8 ps, ``re_sos``        +126.6 ps, ``re_first``
+FF setup, worst   +104.9 ps, ``llr_ready``     +106.6 ps, ``llr_ready``     +99.4 ps, ``llr_ready``
+FF hold, worst    -14.6 ps, ``llr_data[1]``    +4.8 ps, ``llr_data[8]``     -30.5 ps, ``llr_data[0]``
+result            fail (15 outputs, FF hold)   pass                         fail (36 outputs, FF hold)
 ================  ===========================  ===========================  =========
 
 The ECO's hold repair, which reads the flow's constraints, cleared the FF
@@ -126,13 +126,13 @@ at SS with the 5% late derate, counted through the driving cell of the
 constraints.
 
 ===============================  ===============  ===============  =========
-clk insertion                    R06              R07              final run
+clk insertion                    R06              R07              R08
 ===============================  ===============  ===============  =========
-clock check, SS, latest          386.9 ps         387.9 ps         not run
-clock check, skew                111.0 ps         111.2 ps         not run
-model SS, latest and earliest    357.1, 237.5 ps  358.1, 238.3 ps  not run
-model TT, latest and earliest    294.5, 189.7 ps  295.4, 190.5 ps  not run
-model FF, latest and earliest    263.3, 164.9 ps  264.3, 165.5 ps  not run
+clock check, SS, latest          386.9 ps         387.9 ps         303.6 ps
+clock check, skew                111.0 ps         111.2 ps         68.6 ps
+model SS, latest and earliest    357.1, 237.5 ps  358.1, 238.3 ps  304.7, 211.9 ps
+model TT, latest and earliest    294.5, 189.7 ps  295.4, 190.5 ps  251.0, 169.6 ps
+model FF, latest and earliest    263.3, 164.9 ps  264.3, 165.5 ps  224.2, 147.6 ps
 ===============================  ===============  ===============  =========
 
 For R06 the SS model gives 374.9 ps with the derate. The clock check counts
@@ -141,7 +141,7 @@ remaining 4.4 ps is the root buffer's slower response to that cell's edge.
 R07 leaves 4.3 ps. ``make check-views`` holds the two within
 6 ps.
 
-The insertion is over the 350 ps cap and stands as an open item. The port
+R08's insertion is under the 350 ps cap; R06's was over it. The port
 results above are taken with the tree as built, so they already include it.
 
 ``host_clk`` reaches only the register port's host-side registers near the
@@ -219,16 +219,16 @@ straps cross a 25 um grid (216 for ``VDD`` and 224 for ``VSS``, in
 ``signoff/ir_sources.toml``), which stand for the vias of the chip grid.
 
 ============================  ======================  ============  ===========
-IR drop, SS                   R06                     R07           final run
+IR drop, SS                   R06                     R07           R08
 ============================  ======================  ============  ===========
-block                         2.30% (14.5 mV)         not run       not run
-left for the chip grid        0.70% (4.4 mV)          not run       not run
-workload power                165.7 mW                not run       not run
+block                         2.30% (14.5 mV)         not run       2.20% (13.9 mV)
+left for the chip grid        0.70% (4.4 mV)          not run       0.80% (5.0 mV)
+workload power                165.7 mW                not run       168.9 mW
 ============================  ======================  ============  ===========
 
 The specification allows 3% of 0.63 V per rail in all. The chip grid's drop
 down to the feed points adds to the block's, so the chip grid may drop only
-the rest, 0.70% with the R06 figure. The power and the drop take 4 mW for
+the rest, 0.80% with the R08 figure. The power and the drop take 4 mW for
 each 256x128 macro and 2.5 mW for each 256x64 (144.4 mW of the workload's
 165.7 mW), which are estimates.
 

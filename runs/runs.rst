@@ -27,13 +27,14 @@ R08   first tree of its own      clock tree  +0.1      0.0       -15.4     --   
 R08   same, clock on M4 and up   global rt.  -10.7     -0.04     not kept  0           --     --
 R08   clock on M6, root delay    clock tree  +0.0      0.0       -7.3      --          --     --
 R08   same                       global rt.  -1.8      -0.005    -2.0      0           --     38,927
+R08   closing repair, sign-off   routed      +4.6      0.0       -0.23 FF  0           0      38,621
 ====  =========================  ==========  ========  ========  ========  ==========  =====  ==========
 
 The hold column gives what the flow's hold repair left, worst over both
 corners, where it did not close. R08's record (``runs/r08_closure.rst``)
 gives the clock tree's figures at each stage.
 
-Area in the R06 sign-off row is the standard-cell area of the sign-off
-command plus the macros. Its DRC column counts the router's markers, the
-KLayout deck having passed. The sign-off figures of R06 are in
-``runs/signoff.csv``.
+Area in the sign-off rows is the standard-cell area of the sign-off command
+plus the macros. Their DRC column counts the router's markers, the
+KLayout deck having passed. ``runs/signoff.csv`` holds the sign-off figures
+of R08, recorded by ``make signoff``.
