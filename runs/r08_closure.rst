@@ -309,7 +309,11 @@ What is left and why:
   delay they would need. It stands in ``signoff/pending`` as ``chip_ports``.
 * Mutants stay at 23 of 30 (``tool:`` row in ``signoff/pending``).
 
-``signoff run --release`` was started on the same database after ``make signoff``.
+``signoff run signoff/langkawi_pdcch.toml --release`` ran next on the same
+database and checkout (23.0 minutes): SIGNOFF FAIL, 25 checks passed (the
+figures equal those recorded), and mutants, slack and electrical failed,
+since the release bars let no item stand open. The hold and slew items are
+those above.
 
 .. list-table::
    :header-rows: 1

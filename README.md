@@ -16,7 +16,7 @@ outline is fixed at 340.74 x 214.92 um of core (die 342.90 x 217.08 um,
 the closing repair, and `make signoff` ran once as one command from a clean
 checkout of commit d640ff6. `signoff` passed 24 checks, among them
 routing, clocks, equivalence, gate simulation, LVS, DRC, IR drop and setup at
-every corner. It fails on three small misses and one open bar:
+every corner. It fails on two small misses, and one bar stays open:
 
 - hold at FF: one scan shift path in `u_ctrl_regs` misses by 0.2 ps, after
   the closing repair moved five clock leaves;
@@ -72,20 +72,21 @@ hand-off views, the own checks (all passed but `check-ports`, and every
 damaged input failed as it must) and `signoff`, whose verdict was SIGNOFF FAIL
 with 24 checks passed, slack and electrical failed and mutants open. The rows
 for slack and electrical were added to `signoff/pending` after that run.
-`signoff run --release` on the same database is recorded in
-`runs/r08_closure.rst`.
+`signoff run --release` then ran on the same database and checkout (23.0
+minutes): SIGNOFF FAIL with 25 checks passed and mutants, slack and
+electrical failed, as the release bars let nothing stand open
+(`runs/r08_closure.rst`).
 
 ## Tools
 
-The project needs these tools of the machine image and installs nothing of
-its own:
+The project needs these tools of the machine image. CI installs only PyYAML
+(Debian's python3-yaml) where the image lacks it:
 
 - `signoff`, the project's sign-off command; only its SIGNOFF PASS counts as
   signed off
 - OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and Yosys (read_slang)
 - Verilator and Icarus Verilog
-- Python 3 (the standard library, and PyYAML for the flow's stage stamps,
-  which `.ci/run` installs where it is missing)
+- Python 3 with PyYAML, which the flow's stage stamps read
 
 ## Use
 
