@@ -151,7 +151,16 @@ SIGNOFF_CONFIG = signoff/langkawi_pdcch.toml
 
 .PHONY: ci ci-model ci-rtl ci-flow signoff picture
 
-ci: ci-model ci-rtl ci-flow
+# The sign-off command's checks on the RTL run beside the flow, which takes most of the time. Their log
+# is printed once both have ended, and the target fails if either failed.
+ci: ci-model
+	mkdir -p build
+	$(MAKE) --no-print-directory ci-rtl > build/ci-rtl.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	wait $$!; rtl=$$?; \
+	cat build/ci-rtl.log; \
+	echo "ci-rtl exit $$rtl, ci-flow exit $$flow"; \
+	test $$rtl -eq 0 && test $$flow -eq 0
 
 ci-model:
 	$(PYTHON) -m unittest discover -s tests/model -p 'test_*.py'

@@ -101,12 +101,21 @@ foreach port [$block getBTerms] {
 }
 puts "eco.tcl: $index scan outputs buffered"
 
-# A scan input whose net reaches its chain's first register with no buffer gets one beside the pin.
+# An input whose net reaches its loads with no buffer gets one beside the pin, clocks aside. On R08,
+# test_mode ran 240 um from its pin to two cells and missed the slew limit at SS. Port buffering in the
+# flow passes over it, because the constraints hold it at a constant in both modes.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set index 0
 foreach port [$block getBTerms] {
-  if {[$port getIoType] ne "INPUT" || ![string match scan_in* [$port getName]]} continue
+  if {[$port getIoType] ne "INPUT" || [$port getName] in $clock_ports} continue
   set net [$port getNet]
   set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)] eco_input_$index]
   set other [odb::dbNet_create $block eco_input_${index}_net]
@@ -119,9 +128,10 @@ foreach port [$block getBTerms] {
   lassign [$port getFirstPinLocation] - x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  puts "eco.tcl: [$port getName] buffered at its pin"
   incr index
 }
-puts "eco.tcl: $index scan inputs buffered"
+puts "eco.tcl: $index inputs buffered"
 
 # ROOT DELAY
 # The tree was delayed at its root to about 330 ps with placement parasitics. Where the routed tree's
@@ -193,7 +203,9 @@ set report [sta::redirect_string_end]
 set drivers {}
 foreach {match pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $report] {
   set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [$driver getInst] ni $drivers} {
+  if {$driver eq "NULL"} {
+    puts "eco.tcl: slew at $pin over the limit, with no cell driving it"
+  } elseif {[$driver getInst] ni $drivers} {
     lappend drivers [$driver getInst]
   }
 }
@@ -217,13 +229,16 @@ foreach instance $drivers {
   }
 }
 
-# Each endpoint short of hold gets a delay cell of its own in front of it. An endpoint whose setup
-# slack could not take the cell's delay at SS is left as it is: the LLR outputs' hold against the chip
-# clock, held at 350 ps at FF too, meets their setup budget there, and a cell on them cost 1.1 ps of
-# setup.
+# Each endpoint within 5 ps of a hold miss gets a delay cell of its own in front of it. The margin
+# covers what this session cannot time: the nets changed above have no parasitics yet, and on R08 a
+# register behind a leaf fed from higher up came out 0.23 ps short at FF in sign-off while this session
+# had put it above 0. An endpoint whose setup slack could not take the cell's delay at SS is left as it
+# is: the LLR outputs' hold against the chip clock, held at 350 ps at FF too, meets their setup budget
+# there, and a cell on them cost 1.1 ps of setup.
 # The endpoints are listed first, because a later find_timing_paths frees the paths of an earlier one.
+set hold_margin 5.0
 set misses {}
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
   set endpoint [get_property $path endpoint]
   lappend misses [list [get_full_name $endpoint] [$endpoint is_top_level_port] [get_property $path slack]]
 }
