@@ -13,7 +13,8 @@ FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/langkawi_pdcch/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/langkawi_pdcch/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/eco
-FINAL_RESULTS = $(ECO_RESULTS)
+ECO2_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/eco2
+FINAL_RESULTS = $(ECO2_RESULTS)
 
 # The platform config overwrites DONT_USE_CELLS, so the full list goes on the command line. DFFHQx4 has
 # no scan twin, and barring it makes synthesis map every register to DFFHQN.
@@ -34,7 +35,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
-close: $(ECO_RESULTS)/6_final.odb
+close: $(ECO2_RESULTS)/6_final.odb
 gds final-gds: $(FINAL_RESULTS)/6_final.gds
 
 flow-vars:
@@ -88,10 +89,15 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 # CLOSING REPAIR
 # The last stage mends the routed database with its extracted parasitics at the slow and fast
 # corners, reroutes what it changed, and hands the result to the flow's final stage as a variant of
-# its own, which extracts it, writes its DEF and netlist and streams its GDS. Sign-off, the hand-off
-# views and the project's own checks read that variant.
+# its own, which extracts it, writes its DEF and netlist and streams its GDS. It runs in two rounds.
+# The first also edits the clock tree (root delay, late leaves), and the second starts from the
+# first one's extraction, so that a register behind a moved leaf is timed with its new wires: on R09
+# the first round's session had put one scan shift path above 0 that sign-off read 0.22 ps short at FF.
+# Sign-off, the hand-off views and the project's own checks read the second round's variant.
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+ECO2_ORFS = $(ORFS) FLOW_VARIANT=eco2
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/eco
+ECO2_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/eco2
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/base
 
 $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.stamp
@@ -102,17 +108,35 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.stam
 	ECO_START_DRC=$(abspath $(FLOW_REPORTS)/5_route_drc.rpt) \
 	ECO_DB=$(abspath $@) \
 	ECO_DRC=$(abspath $(ECO_REPORTS)/6_0_eco_drc.rpt) \
+	ECO_CLOCK_EDITS=1 ECO_PREFIX=eco \
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 STAGE_FILES_eco = flow/eco.tcl
+STAGE_FILES_eco2 = flow/eco.tcl
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
-	$(ECO_ORFS) do-gds
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco2.stamp
+	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS)
+	ECO_START_DB=$(abspath $(ECO_RESULTS)/6_final.odb) \
+	ECO_START_SDC=$(abspath $(ECO_RESULTS)/6_final.sdc) \
+	ECO_START_SPEF=$(abspath $(ECO_RESULTS)/6_final.spef) \
+	ECO_START_DRC=$(abspath $(ECO_REPORTS)/6_0_eco_drc.rpt) \
+	ECO_DB=$(abspath $@) \
+	ECO_DRC=$(abspath $(ECO2_REPORTS)/6_0_eco_drc.rpt) \
+	ECO_CLOCK_EDITS=0 ECO_PREFIX=eco2 \
+	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+
+$(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/6_1_fill.odb
+	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
+	$(ECO2_ORFS) do-6_report
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.odb
+	$(ECO2_ORFS) do-gds
 
 # HAND-OFF VIEWS
 include scripts/handoff.mk

@@ -1,4 +1,4 @@
-foreach name {ECO_START_DB ECO_START_SDC ECO_START_SPEF ECO_START_DRC ECO_DB ECO_DRC} {
+foreach name {ECO_START_DB ECO_START_SDC ECO_START_SPEF ECO_START_DRC ECO_DB ECO_DRC ECO_CLOCK_EDITS ECO_PREFIX} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "eco.tcl: $name is not set"
   }
@@ -7,6 +7,12 @@ foreach path [list $::env(ECO_START_DB) $::env(ECO_START_SDC) $::env(ECO_START_S
   if {![file exists $path]} {
     error "eco.tcl: $path does not exist"
   }
+}
+# The first round edits the clock tree as well; a later round, which starts from the first one's
+# extracted parasitics, mends only what those show and leaves the tree alone. Each round names its
+# cells with a prefix of its own, since a name may stand only once.
+if {$::env(ECO_CLOCK_EDITS) ni {0 1}} {
+  error "eco.tcl: ECO_CLOCK_EDITS is $::env(ECO_CLOCK_EDITS), not 0 or 1"
 }
 
 # LIBRARIES AND DATABASE
@@ -96,7 +102,7 @@ foreach port [$block getBTerms] {
   if {[$port getIoType] ne "OUTPUT" || ![string match scan_out* [$port getName]]} continue
   set driver [[$port getNet] getFirstOutput]
   if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  insert_before $port eco_port_$index
+  insert_before $port $::env(ECO_PREFIX)_port_$index
   incr index
 }
 puts "eco.tcl: $index scan outputs buffered"
@@ -117,8 +123,8 @@ foreach port [$block getBTerms] {
   set loads [$net getITerms]
   if {[llength $loads] == 0} continue
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)] eco_input_$index]
-  set other [odb::dbNet_create $block eco_input_${index}_net]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)] $::env(ECO_PREFIX)_input_$index]
+  set other [odb::dbNet_create $block $::env(ECO_PREFIX)_input_${index}_net]
   foreach pin $loads {
     $pin disconnect
     $pin connect $other
@@ -133,64 +139,68 @@ foreach port [$block getBTerms] {
 }
 puts "eco.tcl: $index inputs buffered"
 
-# ROOT DELAY
-# The tree was delayed at its root to about 330 ps with placement parasitics. Where the routed tree's
-# latest register comes within 10 ps of the specification's 350 ps, the root's delay cells come out
-# again one at a time, each moving every sink by the same amount.
-set registers [all_registers -clock clk -edge_triggered -clock_pins]
-set latest 0.0
-foreach pin $registers {
-  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-}
-puts [format "eco.tcl: latest clk register or SRAM clock pin at %.1f ps" $latest]
-set root [$block findInst clk_root_buffer]
-while {$latest > 340.0} {
-  set input [$root findITerm A]
-  set delay [[$input getNet] getFirstOutput]
-  if {$delay eq "NULL" || ![string match clk_root_delay_* [[$delay getInst] getName]]} break
-  set cell [$delay getInst]
-  set upstream [[$cell findITerm A] getNet]
-  set step [expr {[get_property [get_pins [$cell getName]/Y] arrival_max_rise] - \
-    [get_property [get_pins [$cell getName]/A] arrival_max_rise]}]
-  set output [$input getNet]
-  $input disconnect
-  odb::dbInst_destroy $cell
-  odb::dbNet_destroy $output
-  $input connect $upstream
-  set latest [expr {$latest - $step}]
-  puts [format "eco.tcl: root delay cell removed, latest about %.1f ps" $latest]
-}
-
-# LATE LEAVES
-# Routed, the tree came out faster than its estimate except where a bottom net crosses a macro to a
-# leaf in a channel: five leaves arrived 12 to 22 ps after the 99th percentile of the leaves and set
-# the skew. A leaf more than 10 ps after that percentile is fed from the level above its bottom
-# buffer instead, which takes one stage and the long leg out of its path.
-set leaf_arrivals [dict create]
-foreach pin $registers {
-  set sink [sta::sta_to_db_pin $pin]
-  set leaf [[[$sink getNet] getFirstOutput] getInst]
-  set arrival [get_property $pin arrival_max_rise]
-  if {![dict exists $leaf_arrivals $leaf] || $arrival > [dict get $leaf_arrivals $leaf]} {
-    dict set leaf_arrivals $leaf $arrival
+if {$::env(ECO_CLOCK_EDITS)} {
+  # ROOT DELAY
+  # The tree was delayed at its root to about 330 ps with placement parasitics. Where the routed tree's
+  # latest register comes within 10 ps of the specification's 350 ps, the root's delay cells come out
+  # again one at a time, each moving every sink by the same amount.
+  set registers [all_registers -clock clk -edge_triggered -clock_pins]
+  set latest 0.0
+  foreach pin $registers {
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
   }
+  puts [format "eco.tcl: latest clk register or SRAM clock pin at %.1f ps" $latest]
+  set root [$block findInst clk_root_buffer]
+  while {$latest > 340.0} {
+    set input [$root findITerm A]
+    set delay [[$input getNet] getFirstOutput]
+    if {$delay eq "NULL" || ![string match clk_root_delay_* [[$delay getInst] getName]]} break
+    set cell [$delay getInst]
+    set upstream [[$cell findITerm A] getNet]
+    set step [expr {[get_property [get_pins [$cell getName]/Y] arrival_max_rise] - \
+      [get_property [get_pins [$cell getName]/A] arrival_max_rise]}]
+    set output [$input getNet]
+    $input disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    $input connect $upstream
+    set latest [expr {$latest - $step}]
+    puts [format "eco.tcl: root delay cell removed, latest about %.1f ps" $latest]
+  }
+
+  # LATE LEAVES
+  # Routed, the tree came out faster than its estimate except where a bottom net crosses a macro to a
+  # leaf in a channel: five leaves arrived 12 to 22 ps after the 99th percentile of the leaves and set
+  # the skew. A leaf more than 10 ps after that percentile is fed from the level above its bottom
+  # buffer instead, which takes one stage and the long leg out of its path.
+  set leaf_arrivals [dict create]
+  foreach pin $registers {
+    set sink [sta::sta_to_db_pin $pin]
+    set leaf [[[$sink getNet] getFirstOutput] getInst]
+    set arrival [get_property $pin arrival_max_rise]
+    if {![dict exists $leaf_arrivals $leaf] || $arrival > [dict get $leaf_arrivals $leaf]} {
+      dict set leaf_arrivals $leaf $arrival
+    }
+  }
+  set sorted [lsort -real [dict values $leaf_arrivals]]
+  set percentile [lindex $sorted [expr {int(0.99 * ([llength $sorted] - 1))}]]
+  set moved 0
+  dict for {leaf arrival} $leaf_arrivals {
+    if {$arrival <= $percentile + 10.0} continue
+    set input [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
+    set bottom [[$input getNet] getFirstOutput]
+    if {$bottom eq "NULL" || ![string match clk_tree* [[$bottom getInst] getName]]} continue
+    set upper [[[$bottom getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $upper
+    puts [format "eco.tcl: %s at %.1f ps, 99th percentile %.1f ps, now fed from %s" [$leaf getName] $arrival \
+      $percentile [$upper getName]]
+    incr moved
+  }
+  puts "eco.tcl: $moved late leaves fed a level higher up"
+} else {
+  puts "eco.tcl: clock tree left as it is"
 }
-set sorted [lsort -real [dict values $leaf_arrivals]]
-set percentile [lindex $sorted [expr {int(0.99 * ([llength $sorted] - 1))}]]
-set moved 0
-dict for {leaf arrival} $leaf_arrivals {
-  if {$arrival <= $percentile + 10.0} continue
-  set input [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
-  set bottom [[$input getNet] getFirstOutput]
-  if {$bottom eq "NULL" || ![string match clk_tree* [[$bottom getInst] getName]]} continue
-  set upper [[[$bottom getInst] findITerm A] getNet]
-  $input disconnect
-  $input connect $upper
-  puts [format "eco.tcl: %s at %.1f ps, 99th percentile %.1f ps, now fed from %s" [$leaf getName] $arrival \
-    $percentile [$upper getName]]
-  incr moved
-}
-puts "eco.tcl: $moved late leaves fed a level higher up"
 
 # TIMING REPAIR
 # Only what the routed database misses is mended, cell by cell. On R08, repair_design and
@@ -254,9 +264,9 @@ foreach miss $misses {
     continue
   }
   if {$port} {
-    insert_before [$block findBTerm $name] eco_hold_$index
+    insert_before [$block findBTerm $name] $::env(ECO_PREFIX)_hold_$index
   } else {
-    insert_before [sta::sta_to_db_pin [get_pins $name]] eco_hold_$index
+    insert_before [sta::sta_to_db_pin [get_pins $name]] $::env(ECO_PREFIX)_hold_$index
   }
   incr index
 }
