@@ -4,6 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 OPENROAD ?= openroad
 FLOW_HOME ?= /opt/orfs/flow
+# The cell model script and the flow stamps read it from the environment, which CI starts empty.
+export FLOW_HOME
 
 # FLOW
 FLOW_WORK ?= build/flow
