@@ -28,6 +28,8 @@ R08   same, clock on M4 and up   global rt.  -10.7     -0.04     not kept  0    
 R08   clock on M6, root delay    clock tree  +0.0      0.0       -7.3      --          --     --
 R08   same                       global rt.  -1.8      -0.005    -2.0      0           --     38,927
 R08   closing repair, sign-off   routed      +4.6      0.0       -0.23 FF  0           0      38,621
+R09   repair with input buffers  routed      met       --        -0.22 FF  0           0      --
+R10   clean rebuild, two rounds  routed      +4.6      0.0       +5.2      0           0      38,626
 ====  =========================  ==========  ========  ========  ========  ==========  =====  ==========
 
 The hold column gives what the flow's hold repair left, worst over both
@@ -37,4 +39,5 @@ gives the clock tree's figures at each stage.
 Area in the sign-off rows is the standard-cell area of the sign-off command
 plus the macros. Their DRC column counts the router's markers, the
 KLayout deck having passed. ``runs/signoff.csv`` holds the sign-off figures
-of R08, recorded by ``make signoff``.
+of R10, recorded by ``make signoff``. R09's and R10's record is
+``runs/r09_two_round_repair.rst``.
