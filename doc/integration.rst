@@ -45,6 +45,15 @@ Figures are given for the database handed off, run R08 after its closing
 repair (the release build of commit d640ff6), and for comparison for the
 routed database of run R06 and for R07, which is R06 after an ECO.
 
+Run R10 (``runs/r09_two_round_repair.rst``) built the same RTL again with the
+closing repair in two rounds; ``make handoff`` now writes its views from
+R10's database. The tables below still give R08, and R10's figures differ
+from them only where this paragraph says: its clock check gave the same
+303.6 ps of insertion and 68.6 ps of skew, its IR drop the same 2.20% on VDD
+and 1.59% on VSS, and ``check-ports`` the same SS figures (setup +6.0 ps at
+``llr_ready``, hold +126.6 ps), FF setup +99.4 ps at ``llr_ready`` and FF
+hold -21.1 ps at ``llr_last`` (fail, 36 outputs), against R08's -30.5 ps.
+
 Pins
 ----
 
