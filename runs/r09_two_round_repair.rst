@@ -141,6 +141,11 @@ made on R10, since the release bars let no item stand open.
      - 168.9 mW
      - 168.9 mW
 
+CI (``.ci/run`` with an empty environment) on a clean clone of commit
+d612ef7 failed in the project's cell model check, since ``FLOW_HOME`` was set
+in the Makefile but not exported to the script; with it exported, CI on a
+clean clone of commit cef0e37 passed in 30 minutes.
+
 What stays open: the LLR and ``re_ready`` outputs against a chip clock held
 at 350 ps at FF (``chip_ports``; the block's tree is about 150 to 200 ps at
 FF, the chip clock is not scaled with the corner, and the outputs' setup
