@@ -142,7 +142,7 @@ made on R10, since the release bars let no item stand open.
      - 168.9 mW
 
 CI (``.ci/run`` with an empty environment) on a clean clone of commit
-d612ef7 failed in the project's cell model check, since ``FLOW_HOME`` was set
+53f4cab failed in the project's cell model check, since ``FLOW_HOME`` was set
 in the Makefile but not exported to the script; with it exported, CI on a
 clean clone of commit cef0e37 passed in 30 minutes.
 
