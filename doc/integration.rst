@@ -170,8 +170,10 @@ ports is given in the interface notes.
 At power-up both pins must be low, and ``rst_n`` may rise only after
 ``host_rst_n`` has been low for at least 4 cycles of ``host_clk``. After that
 the interface notes allow either order. The bench releases ``host_rst_n``
-first, and the opposite order is covered only as far as the verification
-notes list it.
+first in nine of its ten runs. The tenth, ``+test=registers
++power_up=core_first``, releases ``rst_n`` first and ``host_rst_n`` 20 host
+cycles later, and makes its first register access in the first host cycle
+after that. The other cases have not been run in that order.
 
 Register port
 -------------

@@ -72,13 +72,20 @@ global_route -start_incremental
 # A buffer between a net and one of its loads, which is a cell pin or an output port, placed at the load.
 # A port keeps its net, because the netlist gives that net the port's name, and the driver and the other
 # loads move to the new net instead.
-proc insert_before {load name} {
+proc insert_before {load name {master ""} {near load}} {
   set block [ord::get_db_block]
   set net [$load getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HOLD_BUF_CELL)] $name]
+  if {$master eq ""} {
+    set master $::env(HOLD_BUF_CELL)
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set other [odb::dbNet_create $block ${name}_net]
   if {[$load getObjectType] == $::odb::dbBTermObj} {
-    lassign [$load getFirstPinLocation] found x y
+    if {$near eq "driver"} {
+      lassign [[$net getFirstOutput] getAvgXY] found x y
+    } else {
+      lassign [$load getFirstPinLocation] found x y
+    }
     foreach pin [$net getITerms] {
       $pin disconnect
       $pin connect $other
@@ -239,12 +246,95 @@ foreach instance $drivers {
   }
 }
 
+# Worst slack over the path groups that end at a pin or port, each capture clock having one
+proc worst_slack {delay to} {
+  set worst 1e9
+  foreach path [find_timing_paths -path_delay $delay -to $to] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+# CHIP PORT HOLD
+# The re_ and llr_ outputs must hold against the chip clock, which stays 350 ps after the clk pin at FF,
+# where the block's own tree reaches them at about 200 ps. The delay that they need at FF costs setup at
+# SS, and the RVT hold buffers that the flow put on them cost about 2.8 ps at SS for each ps at FF, where
+# an SLVT buffer costs about 2.0 (R11 after the tree: BUFx2 RVT 35.4 against 12.4 ps, SLVT 20.6 against
+# 10.4 ps). So an output short of hold gets SLVT buffers while its setup keeps 10 ps, and an output short
+# of setup has one RVT buffer with a single load on its path made SLVT at a time, which gives back
+# setup for the next buffer.
+# The new buffers stand beside the port net's driver, so that the last of them drives the routed wire
+# to the pin, whose parasitics this session has. Placed at the pin, they had left that wire to the old
+# driver on a net without parasitics, and on R11's first attempt setup came out 55 ps short.
+set port_cell BUFx2_ASAP7_75t_SL
+set port_hold_margin 5.0
+set port_setup_keep 10.0
+set port_list {}
+foreach port [get_ports -filter "direction == output" {re_* llr_*}] {
+  if {[worst_slack min $port] < $port_hold_margin || [worst_slack max $port] < $port_setup_keep} {
+    lappend port_list [get_full_name $port]
+  }
+}
+set added 0
+set swapped 0
+set left {}
+foreach name $port_list {
+  set port [get_ports $name]
+  set cost 25.0
+  set done 0
+  for {set step 0} {$step < 30} {incr step} {
+    set hold [worst_slack min $port]
+    set setup [worst_slack max $port]
+    if {$hold >= $port_hold_margin && $setup >= $port_setup_keep} {
+      set done 1
+      break
+    }
+    if {$setup >= $port_setup_keep + $cost} {
+      insert_before [$block findBTerm $name] $::env(ECO_PREFIX)_port_hold_$added $port_cell driver
+      incr added
+      set cost [expr {max($setup - [worst_slack max $port], 10.0)}]
+      continue
+    }
+
+    # RVT buffer to swap, on the worst setup path
+    set worst_path ""
+    foreach path [find_timing_paths -path_delay max -to $port] {
+      if {$worst_path eq "" || [get_property $path slack] < [get_property $worst_path slack]} {
+        set worst_path $path
+      }
+    }
+    set candidate ""
+    foreach point [get_property $worst_path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      set instance [$iterm getInst]
+      set net [$iterm getNet]
+      set connections [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+      if {[regexp {^(BUFx[0-9]+f?_ASAP7_75t_)R$} [[$instance getMaster] getName] -> family] && $connections == 2} {
+        set candidate [list [$instance getName] ${family}SL]
+        break
+      }
+    }
+    if {$candidate eq ""} break
+    replace_cell {*}$candidate
+    incr swapped
+  }
+  if {!$done} {
+    lappend left [format "%s (hold %.1f ps, setup %.1f ps)" $name [worst_slack min $port] [worst_slack max $port]]
+  }
+}
+puts "eco.tcl: [llength $port_list] re_ and llr_ outputs short of hold or setup, $added SLVT buffers added,\
+  $swapped RVT buffers on their paths made SLVT"
+foreach entry $left {
+  puts "eco.tcl: port left at $entry"
+}
+
 # Each endpoint within 5 ps of a hold miss gets a delay cell of its own in front of it. The margin
 # covers what this session cannot time: the nets changed above have no parasitics yet, and on R08 a
 # register behind a leaf fed from higher up came out 0.23 ps short at FF in sign-off while this session
 # had put it above 0. An endpoint whose setup slack could not take the cell's delay at SS is left as it
-# is: the LLR outputs' hold against the chip clock, held at 350 ps at FF too, meets their setup budget
-# there, and a cell on them cost 1.1 ps of setup.
+# is. On R08 a cell on an LLR output short of hold against the chip clock cost 1.1 ps of setup.
 # The endpoints are listed first, because a later find_timing_paths frees the paths of an earlier one.
 set hold_margin 5.0
 set misses {}
@@ -257,8 +347,7 @@ set left {}
 foreach miss $misses {
   lassign $miss name port hold
   set to [expr {$port ? [get_ports $name] : [get_pins $name]}]
-  set setup_paths [find_timing_paths -path_delay max -to $to]
-  set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e9}]
+  set setup [worst_slack max $to]
   if {$setup < 40.0} {
     lappend left [format "%s (hold %.1f ps, setup %.1f ps)" $name $hold $setup]
     continue
