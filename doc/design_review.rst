@@ -127,8 +127,9 @@ and the sign-off command.
        a virtual clock that arrives 350 ps after the ``clk`` pin edge. The
        mean-arrival budgets stay for sign-off.
      - ``make check-ports`` on the final database with its SPEF, setup and
-       hold at SS and FF in a session each (doc/integration.rst); its bad
-       input puts the chip clock at 500 ps and must fail
+       hold at SS and FF in a session each (integration notes, Port timing);
+       its bad input puts the chip clock at 500 ps and must fail. It passes
+       on R11 (FF hold +6.8 ps), after failing on R06, R08 and R10
    * - C2
      - A synchronous reset never reaches flops behind a closed clock gate. A
        valid bit that powers up at 1 behind the lane gate survives reset and

@@ -41,18 +41,11 @@ delay to every arc.
 The SRAM macros have a typical view only. Every SRAM timing, power and IR
 figure below is therefore an estimate.
 
-Figures are given for the database handed off, run R08 after its closing
-repair (the release build of commit d640ff6), and for comparison for the
-routed database of run R06 and for R07, which is R06 after an ECO.
-
-Run R10 (``runs/r09_two_round_repair.rst``) built the same RTL again with the
-closing repair in two rounds; ``make handoff`` now writes its views from
-R10's database. The tables below still give R08, and R10's figures differ
-from them only where this paragraph says: its clock check gave the same
-303.6 ps of insertion and 68.6 ps of skew, its IR drop the same 2.20% on VDD
-and 1.59% on VSS, and ``check-ports`` the same SS figures (setup +6.0 ps at
-``llr_ready``, hold +126.6 ps), FF setup +99.4 ps at ``llr_ready`` and FF
-hold -21.1 ps at ``llr_last`` (fail, 36 outputs), against R08's -30.5 ps.
+Figures are given for the database handed off, run R11 after its closing
+repair (``runs/r11_chip_port_hold.rst``), and for comparison for R08, the
+release build of commit d640ff6, and for R06, the first routed database.
+R10 rebuilt R08's flow with the closing repair in two rounds and gave the
+same clock and IR figures as R08.
 
 Pins
 ----
@@ -101,21 +94,22 @@ final database with its SPEF, at SS and at FF in a session each. It fails on
 any negative slack and on any ``re_`` or ``llr_`` port without a path
 against ``clk_chip``.
 
-================  ===========================  ===========================  =========
-check-ports       R06                          R07                          R08
-================  ===========================  ===========================  =========
-SS setup, worst   +53.4 ps, ``llr_ready``      +44.2 ps, ``llr_data[19]``   +6.0 ps, ``llr_ready``
-SS hold, worst    +90.5 ps, ``re_sos``         +115.8 ps, ``re_sos``        +126.6 ps, ``re_first``
-FF setup, worst   +104.9 ps, ``llr_ready``     +106.6 ps, ``llr_ready``     +99.4 ps, ``llr_ready``
-FF hold, worst    -14.6 ps, ``llr_data[1]``    +4.8 ps, ``llr_data[8]``     -30.5 ps, ``llr_data[0]``
-result            fail (15 outputs, FF hold)   pass                         fail (36 outputs, FF hold)
-================  ===========================  ===========================  =========
+================  ===========================  ===========================  ===========================
+check-ports       R06                          R08                          R11
+================  ===========================  ===========================  ===========================
+SS setup, worst   +53.4 ps, ``llr_ready``      +6.0 ps, ``llr_ready``       +6.1 ps, ``llr_ready``
+SS hold, worst    +90.5 ps, ``re_sos``         +126.6 ps, ``re_first``      +126.6 ps, ``re_first``
+FF setup, worst   +104.9 ps, ``llr_ready``     +99.4 ps, ``llr_ready``      +99.5 ps, ``llr_ready``
+FF hold, worst    -14.6 ps, ``llr_data[1]``    -30.5 ps, ``llr_data[0]``    +6.8 ps, ``llr_data[25]``
+result            fail (15 outputs, FF hold)   fail (36 outputs, FF hold)   pass
+================  ===========================  ===========================  ===========================
 
-The ECO's hold repair, which reads the flow's constraints, cleared the FF
-output hold of R06. The flow keeps ``clk_chip`` at 350 ps at FF as well,
-where the block's own tree is about a quarter faster. A chip tree balanced at
-SS speeds up in the same way, so the FF figure is pessimistic for output hold
-and optimistic for input hold.
+The flow keeps ``clk_chip`` at 350 ps at FF as well, where the block's own
+tree is about a quarter faster. The outputs' hold at FF against it is met by
+the closing repair, which pads them with SLVT buffers, since an RVT buffer
+costs more setup at SS for the same delay at FF. A chip tree balanced at SS
+speeds up in the same way as the block's, so the FF figure is pessimistic
+for output hold and optimistic for input hold.
 
 Clock
 -----
@@ -134,23 +128,22 @@ at the pin, without the derate. ``make check-clock`` gives the latest arrival
 at SS with the 5% late derate, counted through the driving cell of the
 constraints.
 
-===============================  ===============  ===============  =========
-clk insertion                    R06              R07              R08
-===============================  ===============  ===============  =========
-clock check, SS, latest          386.9 ps         387.9 ps         303.6 ps
-clock check, skew                111.0 ps         111.2 ps         68.6 ps
-model SS, latest and earliest    357.1, 237.5 ps  358.1, 238.3 ps  304.7, 211.9 ps
-model TT, latest and earliest    294.5, 189.7 ps  295.4, 190.5 ps  251.0, 169.6 ps
-model FF, latest and earliest    263.3, 164.9 ps  264.3, 165.5 ps  224.2, 147.6 ps
-===============================  ===============  ===============  =========
+===============================  ===============  ===============  ===============
+clk insertion                    R06              R08              R11
+===============================  ===============  ===============  ===============
+clock check, SS, latest          386.9 ps         303.6 ps         303.6 ps
+clock check, skew                111.0 ps         68.6 ps          68.6 ps
+model SS, latest and earliest    357.1, 237.5 ps  304.7, 211.9 ps  304.7, 211.8 ps
+model TT, latest and earliest    294.5, 189.7 ps  251.0, 169.6 ps  250.9, 169.5 ps
+model FF, latest and earliest    263.3, 164.9 ps  224.2, 147.6 ps  224.2, 147.5 ps
+===============================  ===============  ===============  ===============
 
 For R06 the SS model gives 374.9 ps with the derate. The clock check counts
 7.6 ps more up to the root buffer, through the driving cell, and the
 remaining 4.4 ps is the root buffer's slower response to that cell's edge.
-R07 leaves 4.3 ps. ``make check-views`` holds the two within
-6 ps.
+``make check-views`` holds the two within 6 ps.
 
-R08's insertion is under the 350 ps cap; R06's was over it. The port
+R08's and R11's insertion is under the 350 ps cap; R06's was over it. The port
 results above are taken with the tree as built, so they already include it.
 
 ``host_clk`` reaches only the register port's host-side registers near the
@@ -229,19 +222,20 @@ every strap. The block's drop was judged at SS with the feed points where the
 straps cross a 25 um grid (216 for ``VDD`` and 224 for ``VSS``, in
 ``signoff/ir_sources.toml``), which stand for the vias of the chip grid.
 
-============================  ======================  ============  ===========
-IR drop, SS                   R06                     R07           R08
-============================  ======================  ============  ===========
-block                         2.30% (14.5 mV)         not run       2.20% (13.9 mV)
-left for the chip grid        0.70% (4.4 mV)          not run       0.80% (5.0 mV)
-workload power                165.7 mW                not run       168.9 mW
-============================  ======================  ============  ===========
+============================  ================  =============  ===============
+IR drop, SS                   R06               R08            R11
+============================  ================  =============  ===============
+block, ``VDD``                2.30% (14.5 mV)   2.20%          2.20% (13.9 mV)
+block, ``VSS``                not recorded      not recorded   1.59% (10.0 mV)
+left for the chip grid        0.70% (4.4 mV)    0.80%          0.80% (5.0 mV)
+workload power                165.7 mW          168.9 mW       169.0 mW
+============================  ================  =============  ===============
 
 The specification allows 3% of 0.63 V per rail in all. The chip grid's drop
 down to the feed points adds to the block's, so the chip grid may drop only
-the rest, 0.80% with the R08 figure. The power and the drop take 4 mW for
+the rest, 0.80% with the R11 figure. The power and the drop take 4 mW for
 each 256x128 macro and 2.5 mW for each 256x64 (144.4 mW of the workload's
-165.7 mW), which are estimates.
+169.0 mW on R11), which are estimates.
 
 Checks of the views
 -------------------

@@ -30,6 +30,9 @@ R08   same                       global rt.  -1.8      -0.005    -2.0      0    
 R08   closing repair, sign-off   routed      +4.6      0.0       -0.23 FF  0           0      38,621
 R09   repair with input buffers  routed      met       --        -0.22 FF  0           0      --
 R10   clean rebuild, two rounds  routed      +4.6      0.0       +5.2      0           0      38,626
+R11   first round, port hold     routed      -55.4     -0.22     --        0           0      --
+R11   same, beside the driver    routed      -17.5     -0.09     --        0           0      --
+R11   second round, sign-off     routed      +4.6      0.0       +5.2      0           0      38,639
 ====  =========================  ==========  ========  ========  ========  ==========  =====  ==========
 
 The hold column gives what the flow's hold repair left, worst over both
@@ -39,5 +42,7 @@ gives the clock tree's figures at each stage.
 Area in the sign-off rows is the standard-cell area of the sign-off command
 plus the macros. Their DRC column counts the router's markers, the
 KLayout deck having passed. ``runs/signoff.csv`` holds the sign-off figures
-of R10, recorded by ``make signoff``. R09's and R10's record is
-``runs/r09_two_round_repair.rst``.
+of R11, recorded by ``make signoff``. R09's and R10's record is
+``runs/r09_two_round_repair.rst``, R11's ``runs/r11_chip_port_hold.rst``.
+R11's first two rows are the flow's report after the closing repair's
+first round, in its two attempts.
