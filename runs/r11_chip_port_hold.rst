@@ -164,3 +164,6 @@ The second attempt's first round is what ``make gds`` runs. Its own estimate
 is still too fast for a new buffer's wire, and only the second round
 brings setup back, so a change that leaves the second round nothing to swap
 would show that error again.
+
+CI (``.ci/run`` with an empty environment) on a clean clone of commit
+36b951b passed in 25 minutes.
