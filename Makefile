@@ -140,6 +140,30 @@ $(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/6_1_fill.odb
 $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.odb
 	$(ECO2_ORFS) do-gds
 
+# RELEASE 1.1
+# Release 1.1 is the functional ECO's start. Its files are taken from its commit into a folder of their
+# own, and its make builds the routed database after the closing repair there, as it did for R11.
+# The sub-make gets a clean environment, so that no variable of this make reaches it.
+START_COMMIT = 19f61a64eaa67fb05c0457f05dd1439e07fdd457
+START_HOME = build/release-1.1
+START_WORK = $(START_HOME)/build/flow
+START_BASE = $(START_WORK)/results/asap7/langkawi_pdcch/base
+START_RESULTS = $(START_WORK)/results/asap7/langkawi_pdcch/eco2
+
+.PHONY: start
+
+start: $(START_RESULTS)/6_final.odb
+
+$(START_HOME)/commit:
+	rm -rf $(START_HOME)
+	mkdir -p $(START_HOME)
+	git archive $(START_COMMIT) | tar -x -C $(START_HOME)
+	echo $(START_COMMIT) > $@
+
+$(START_RESULTS)/6_final.odb: $(START_HOME)/commit FORCE
+	test "$$(cat $(START_HOME)/commit)" = $(START_COMMIT)
+	cd $(START_HOME) && env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS FLOW_HOME=$(FLOW_HOME) $(MAKE) --no-print-directory close
+
 # HAND-OFF VIEWS
 include scripts/handoff.mk
 
