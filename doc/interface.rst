@@ -117,10 +117,11 @@ bits         LLR
 ===========  ====================================
 
 When 9 N is odd, the symbol's last beat carries one RE: ``llr_half`` is high
-and [31:16] is zero. ``llr_last`` is high on the occasion's final beat. LLRs
-are in -127 to 127 and positive for bit 0. The first beat is valid at most 62
-cycles after the transfer of the final symbol's last RE, for a CORESET of at
-least 6 PRBs with ``llr_ready`` held high.
+and [31:16] is zero. ``llr_last`` is high on the occasion's final beat. Each
+LLR is a two's complement byte in -31 to 31, saturated symmetrically to 6 bits
+for the decoder's input stage, and is positive for bit 0. The first beat is
+valid at most 62 cycles after the transfer of the final symbol's last RE, for
+a CORESET of at least 6 PRBs with ``llr_ready`` held high.
 
 Register port
 -------------
@@ -163,7 +164,7 @@ addr     name        access  reset      fields
                                         block of carrier PRB 0
 0x05     LOOP_GAIN   RW      0x1000     [15:0] kp, [31:16] ki, unsigned, value / 2**15
                              6000
-0x06     LLR_SCALE   RW      0x3B       [5:0] offset, signed (reset -5)
+0x06     LLR_SCALE   RW      0x39       [5:0] offset, signed (reset -7)
 0x08+i   BITMAPi     RW      0          i = 0 to 8, bit b is carrier PRB 32 i + b;
                                         bits of PRB 264 and above read 0
 0x20     FREQ        RW      0          [15:0] loop frequency f, signed, 2**-16 turn

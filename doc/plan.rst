@@ -5,9 +5,9 @@ Langkawi-PDCCH demodulates the PDCCH of one FR2 carrier at 120 kHz subcarrier
 spacing, with up to 264 PRBs and two receive ports (the two polarizations
 behind the analog beamformer). It estimates the channel from the CORESET's
 DMRS, tracks the common phase error across the CORESET symbols with a
-second-order loop, equalizes and combines both ports, and sends 8-bit QPSK
-LLRs to the polar decoder. The modem carries two instances, one per 400 MHz of
-aggregated bandwidth.
+second-order loop, equalizes and combines both ports, and sends QPSK LLRs of
+6 bits, one byte each, to the polar decoder. The modem carries two instances,
+one per 400 MHz of aggregated bandwidth.
 
 The block is one flat ASAP7 partition with 22 SRAM macros, clocked at
 1105.92 MHz (nine times the 122.88 MHz NR reference). Ports, registers and
@@ -78,8 +78,8 @@ Flow of one occasion
       every PRB and symbol, w = conj(hbar) exp(-j theta_l), so that one
       multiply derotates and equalizes a data RE.
    #. Two combining lanes apply the weights to the buffered REs, align and add
-      the ports, scale, round and saturate to 8-bit LLRs, and the packer sends
-      four LLRs a beat to the decoder.
+      the ports, scale, round and saturate to 6-bit LLRs, and the packer sends
+      four LLRs a beat to the decoder, one byte each.
 
 Only the final symbol's phase is on the latency path. Everything else is
 prepared during reception (see Pipeline and latency).
@@ -287,13 +287,19 @@ For a data RE of PRB p, symbol l, with mantissas y(q), and
 
     u(q) = w(p, l, q) * y(q)                          complex, 33 bits
     zc   = u(0) >> (Gx - G(0))  +  u(1) >> (Gx - G(1))
-    LLR  = sat(rnd(zc, sh), 8)          for sh >= 0, I and Q alike
-    LLR  = sat(zc * 2**(-sh), 8)        for sh < 0
+    LLR  = sat(rnd(zc, sh), 6)          for sh >= 0, I and Q alike
+    LLR  = sat(zc * 2**(-sh), 6)        for sh < 0
 
-A shift of 48 or more gives the same result as a shift of 47. The LLR of the
-real part comes first, then the imaginary part. A positive LLR favours bit 0.
-With the reset offset of -5 an LLR has a magnitude of about 32 to 64 for a
-clean three-symbol occasion.
+An LLR therefore lies in -31 to 31, and it is sent as a two's complement byte
+with the same value. A shift of 48 or more gives the same result as a shift of
+47. The LLR of the real part comes first, then the imaginary part. A positive
+LLR favours bit 0.
+
+The reset offset of -7 is meant to give an LLR magnitude of about 8 to 16 for
+a clean three-symbol occasion, the share of the range that 32 to 64 had with
+8-bit LLRs. It does not, because a lower offset gives larger LLRs. In the
+reference model every LLR of such an occasion lies at the bound at -7, and the
+intended level is reached at -3 (verification notes, Known misses).
 
 Memories
 --------
@@ -579,8 +585,9 @@ Verification
   generates the test cases into ``tests/cases/`` with their expected LLRs and
   loop states.
 * The self-checking bench (``tb/``) drives the ports from the cases and
-  checks every LLR beat, ``llr_last``, ``llr_half``, the registers it reads
-  back and the first-LLR bound in every run. It asserts that no lane weight
+  checks every LLR beat and the range of its LLRs, ``llr_last``,
+  ``llr_half``, the registers it reads back and the first-LLR bound in every
+  run. It asserts that no lane weight
   read waits. The workload run prints ``FIGURE first_llr_cycles``,
   ``FIGURE drain_cycles`` and ``FIGURE lanes``.
 * Own scripts cover a scan shift through every chain, a four-state run in

@@ -21,6 +21,16 @@ PROMPT_BIT = 67
 STATUS_CHECKED = 0xFFFFFFEF     # every bit but sequence ready
 STATUS_IN_DRAIN = 0xFF00FFE8    # state and count move with the drain
 
+# The reset LLR_SCALE offset of -7 puts every LLR of a clean occasion at the bound of 31, where only its
+# sign is checked. An occasion that sets no offset of its own is therefore run at -3, which gives LLRs
+# of about 8 to 16.
+CASE_OFFSET = -3
+
+
+def occasion_registers(**fields):
+    fields.setdefault("offset", CASE_OFFSET)
+    return lm.config_registers(**fields)
+
 
 # CASE BUILDER
 
@@ -251,8 +261,8 @@ def case_workload(b):
     channel = st.Channel(rng)
     level = (3000 * 8, 3000 * 32)
     drift = 0.004
-    first = lm.config_registers(symbols=3, start=0, slot=6, nid=0x02A3, coreset=range(264))
-    second = lm.config_registers(symbols=3, start=1, slot=16, nid=0x02A3, coreset=range(264))
+    first = occasion_registers(symbols=3, start=0, slot=6, nid=0x02A3, coreset=range(264))
+    second = occasion_registers(symbols=3, start=1, slot=16, nid=0x02A3, coreset=range(264))
     first_symbols = occasion(b, first, channel, [(3, 5), (3, 4), (4, 5)], level, 25.0, 0.11, drift)
     second_symbols = occasion(b, second, channel, [(2, 5), (3, 5), (3, 6)], level, 25.0, 0.37, drift)
 
@@ -281,16 +291,16 @@ def case_workload(b):
     b.note("25 dB SNR, a common phase drift of 0.004 turn per symbol and port exponents that differ.")
     b.note("The second occasion is programmed and armed while the first is receiving, and its first RE")
     b.note("follows the first occasion's last beat. STATUS and the loop registers are read after each.")
-    b.note("Mean LLR magnitude with the reset LLR_SCALE: %.1f." % mean_magnitude(b.model.late.beats))
+    b.note("Mean LLR magnitude at LLR_SCALE offset %d: %.1f." % (CASE_OFFSET, mean_magnitude(b.model.late.beats)))
 
 
 def case_stalls(b):
     rng = b.rng
     channel = st.Channel(rng)
     level = (3000 * 4, 3000 * 4)
-    first = lm.config_registers(symbols=3, start=2, slot=40, nid=0x7F01, coreset=range(264))
+    first = occasion_registers(symbols=3, start=2, slot=40, nid=0x7F01, coreset=range(264))
     coreset = random_coreset(rng, 216, 0.6)
-    second = lm.config_registers(symbols=2, start=9, slot=41, nid=0x0C5B, prbs=216, crb_start=20, coreset=coreset)
+    second = occasion_registers(symbols=2, start=9, slot=41, nid=0x0C5B, prbs=216, crb_start=20, coreset=coreset)
     first_symbols = occasion(b, first, channel, [(2, 2), (2, 3), (2, 2)], level, 20.0, 0.8, 0.01)
     second_symbols = occasion(b, second, channel, [(1, 2), (2, 2)], level, 20.0, 0.2, 0.01)
 
@@ -348,7 +358,7 @@ def case_partial(b):
     ]
     b.note("Occasions that are not the full size, one after another:")
     for text, fields, exps in plans:
-        registers = lm.config_registers(**fields)
+        registers = occasion_registers(**fields)
         config = lm.Config(registers)
         symbols = occasion(b, registers, channel, exps, level, 28.0, rng.random(), 0.006)
         b.program(registers)
@@ -379,8 +389,9 @@ def case_backtoback(b):
         dict(symbols=3, start=7, slot=78, coreset=random_coreset(rng, 66, 0.9)),
         dict(symbols=2, start=4, slot=2, coreset=random_coreset(rng, 66, 0.6), nid=0x0077),
     ]
-    decoy = dict(symbols=3, start=0, slot=20, coreset=list(range(0, 66, 2)), nid=0x5555, kp=0x2000, ki=0x0100)
-    registers = [lm.config_registers(**dict(base, **plan)) for plan in plans]
+    decoy = dict(symbols=3, start=0, slot=20, coreset=list(range(0, 66, 2)), nid=0x5555, kp=0x2000, ki=0x0100,
+                 offset=-7)
+    registers = [occasion_registers(**dict(base, **plan)) for plan in plans]
     exps = [[(1, 2), (1, 2), (2, 2)], [(1, 2), (2, 2), (1, 3)], [(2, 2), (1, 2), (1, 2)], [(1, 3), (1, 2)]]
     symbols = [occasion(b, registers[n], channel, exps[n], level, 25.0, rng.random(), drift) for n in range(4)]
 
@@ -413,7 +424,7 @@ def case_backtoback(b):
     b.read_status()
     b.read_loop()
 
-    b.program(lm.config_registers(**dict(base, **decoy)))
+    b.program(occasion_registers(**dict(base, **decoy)))
     b.arm()
     b.idle(60)
     b.program(registers[3])
@@ -429,8 +440,8 @@ def case_backtoback(b):
     b.note("Four occasions on a 66-PRB carrier that carry the loop state, with a phase drift of 0.03 turn")
     b.note("per symbol. FREQ and ABS_PHASE are written first. Occasion 1 is armed while occasion 0 is")
     b.note("receiving, occasion 2 while occasion 1 drains, and its REs wait for that drain. Occasion 3 is")
-    b.note("armed twice before its first RE, the first time with another slot, scrambling ID, bitmap and")
-    b.note("loop gains, and must use the second set. Slot 78 to slot 2 wraps the position reference.")
+    b.note("armed twice before its first RE, the first time with another slot, scrambling ID, bitmap, loop")
+    b.note("gains and LLR offset, and must use the second set. Slot 78 to slot 2 wraps the position reference.")
     b.note("FREQ, ABS_PHASE, THETA, PHI and STATUS are read back after the occasions.")
 
 
@@ -439,9 +450,9 @@ def case_core_reset(b):
     channel = st.Channel(rng, prbs=96)
     level = (3000 * 4, 3000 * 4)
     base = dict(prbs=96, crb_start=11, nid=0x4C1D)
-    first = lm.config_registers(symbols=3, start=0, slot=9, coreset=random_coreset(rng, 96, 0.75), **base)
-    second = lm.config_registers(symbols=3, start=4, slot=10, coreset=random_coreset(rng, 96, 0.75), **base)
-    third = lm.config_registers(symbols=2, start=1, slot=12, coreset=random_coreset(rng, 96, 0.8), **base)
+    first = occasion_registers(symbols=3, start=0, slot=9, coreset=random_coreset(rng, 96, 0.75), **base)
+    second = occasion_registers(symbols=3, start=4, slot=10, coreset=random_coreset(rng, 96, 0.75), **base)
+    third = occasion_registers(symbols=2, start=1, slot=12, coreset=random_coreset(rng, 96, 0.8), **base)
     first_symbols = occasion(b, first, channel, [(2, 2), (2, 2), (2, 2)], level, 25.0, 0.3, 0.01)
     second_symbols = occasion(b, second, channel, [(2, 3), (2, 2), (3, 2)], level, 25.0, 0.6, 0.01)
     third_symbols = occasion(b, third, channel, [(2, 2), (2, 3)], level, 25.0, 0.9, 0.01)
@@ -503,10 +514,10 @@ def case_host_reset(b):
     channel = st.Channel(rng, prbs=80)
     level = (3000 * 2, 3000 * 2)
     base = dict(prbs=80, crb_start=40, nid=0x6D00)
-    first = lm.config_registers(symbols=3, start=3, slot=30, coreset=random_coreset(rng, 80, 0.75), **base)
+    first = occasion_registers(symbols=3, start=3, slot=30, coreset=random_coreset(rng, 80, 0.75), **base)
     second_fields = dict(base, nid=0x0F0F)
-    second = lm.config_registers(symbols=3, start=3, slot=31, coreset=random_coreset(rng, 80, 0.75),
-                                 **second_fields)
+    second = occasion_registers(symbols=3, start=3, slot=31, coreset=random_coreset(rng, 80, 0.75),
+                                **second_fields)
     first_symbols = occasion(b, first, channel, [(1, 1), (1, 2), (1, 1)], level, 25.0, 0.5, 0.008)
     second_symbols = occasion(b, second, channel, [(1, 1), (1, 1), (2, 1)], level, 25.0, 0.1, 0.008)
 
@@ -605,41 +616,41 @@ def case_extremes(b):
     channel = st.Channel(rng, prbs=40)
     plans = []
 
-    registers = lm.config_registers(symbols=3, start=0, slot=1, nid=0x0EEE, prbs=32, coreset=range(24))
+    registers = occasion_registers(symbols=3, start=0, slot=1, nid=0x0EEE, prbs=32, coreset=range(24))
     exps = [(0, 15), (0, 15), (0, 15)]
     plans.append(("exponent 0 on port 0 and 15 on port 1 in every symbol, 3 symbols, N = 24",
                   registers, occasion(b, registers, channel, exps, 3000, 25.0, 0.2, 0.01, scaled=True)))
 
-    registers = lm.config_registers(symbols=3, start=4, slot=1, nid=0x0EEE, prbs=32, crb_start=100,
-                                    coreset=random_coreset(rng, 32, 0.7))
+    registers = occasion_registers(symbols=3, start=4, slot=1, nid=0x0EEE, prbs=32, crb_start=100,
+                                   coreset=random_coreset(rng, 32, 0.7), offset=-5)
     exps = [(0, 15), (15, 0), (8, 3)]
-    plans.append(("exponents (0, 15), (15, 0) and (8, 3) over the symbols, equal mantissa levels",
+    plans.append(("exponents (0, 15), (15, 0) and (8, 3) over the symbols, equal mantissa levels, offset -5",
                   registers, occasion(b, registers, channel, exps, 3000, 25.0, 0.7, 0.01, scaled=True)))
 
-    registers = lm.config_registers(symbols=3, start=8, slot=1, nid=0x0EEF, prbs=32, coreset=range(32))
+    registers = occasion_registers(symbols=3, start=8, slot=1, nid=0x0EEF, prbs=32, coreset=range(32))
     plans.append(("every RE component at 32767 or -32767 and some data REs at -32768, so that estimates,"
                   " averages and weights saturate",
                   registers, saturated_symbols(rng, registers, [(0, 2), (0, 2), (1, 2)])))
 
-    registers = lm.config_registers(symbols=2, start=0, slot=2, nid=0x0101, prbs=36, crb_start=7,
-                                    coreset=range(2, 30), offset=-32)
+    registers = occasion_registers(symbols=2, start=0, slot=2, nid=0x0101, prbs=36, crb_start=7,
+                                   coreset=range(2, 30), offset=-32)
     plans.append(("LLR_SCALE offset -32, so that the shift is far below zero and every LLR saturates",
                   registers, occasion(b, registers, channel, [(3, 3), (3, 3)], (24000, 24000), 25.0, 0.4,
                                       0.01)))
 
-    registers = lm.config_registers(symbols=3, start=3, slot=2, nid=0x0202, prbs=36, crb_start=7,
-                                    coreset=range(0, 36, 2), offset=-6)
-    plans.append(("inputs of about 2 LSB and offset -6, so the shift is below zero and some LLRs saturate",
+    registers = occasion_registers(symbols=3, start=3, slot=2, nid=0x0202, prbs=36, crb_start=7,
+                                   coreset=range(0, 36, 2), offset=-5)
+    plans.append(("inputs of about 2 LSB and offset -5, so the shift is below zero and some LLRs saturate",
                   registers, occasion(b, registers, channel, [(0, 0), (0, 0), (0, 0)], (2.0, 2.0), 12.0,
                                       0.1, 0.01)))
 
-    registers = lm.config_registers(symbols=1, start=10, slot=2, nid=0x0303, prbs=0x1FF,
-                                    coreset=[0, 1, 2, 100, 200, 262, 263])
+    registers = occasion_registers(symbols=1, start=10, slot=2, nid=0x0303, prbs=0x1FF,
+                                   coreset=[0, 1, 2, 100, 200, 262, 263])
     zero = {"exps": (7, 9), "res": [(0, 0, 0, 0)] * (12 * 264)}
     plans.append(("all-zero input on a carrier written as 511 PRBs (taken as 264), PRBs 262 and 263 included",
                   registers, [zero]))
 
-    registers = lm.config_registers(symbols=3, start=0, slot=3, nid=0x0404, prbs=0, coreset=[0], offset=31)
+    registers = occasion_registers(symbols=3, start=0, slot=3, nid=0x0404, prbs=0, coreset=[0], offset=31)
     plans.append(("a carrier written as 0 PRBs (taken as 1), N = 1, offset +31 and exponent 15 in symbol 0,"
                   " so the LLR shift is above 47",
                   registers, occasion(b, registers, channel, [(15, 0), (0, 0), (0, 0)], 6000, 30.0, 0.0, 0.0,
@@ -648,15 +659,15 @@ def case_extremes(b):
     # Phase steps of a fifth of a turn and more, with FREQ written to match, put theta(1) and theta(2) in
     # every quadrant of the phasor.
     steps = []
-    registers = lm.config_registers(symbols=3, start=2, slot=4, nid=0x0505, prbs=36, crb_start=12,
-                                    coreset=random_coreset(rng, 36, 0.7))
+    registers = occasion_registers(symbols=3, start=2, slot=4, nid=0x0505, prbs=36, crb_start=12,
+                                   coreset=random_coreset(rng, 36, 0.7))
     steps.append(("phase steps of +0.2 turn a symbol, FREQ written as 0x3333, so theta(1) and theta(2) lie"
                   " near 0.2 and 0.4 turn",
                   registers, occasion(b, registers, channel, [(2, 3), (2, 2), (3, 2)], (12000, 24000), 25.0,
                                       rng.random(), 0.2),
                   0x3333))
-    registers = lm.config_registers(symbols=2, start=6, slot=4, nid=0x0606, prbs=36, crb_start=12,
-                                    coreset=random_coreset(rng, 36, 0.7))
+    registers = occasion_registers(symbols=2, start=6, slot=4, nid=0x0606, prbs=36, crb_start=12,
+                                   coreset=random_coreset(rng, 36, 0.7))
     steps.append(("2 symbols with phase steps of -0.35 turn, FREQ written as 0xA666, so theta(1) lies near"
                   " 0.65 turn",
                   registers, occasion(b, registers, channel, [(2, 2), (3, 2)], (12000, 24000), 25.0,
@@ -665,15 +676,22 @@ def case_extremes(b):
     plans = [plan + (None,) for plan in plans] + steps
 
     # Slots above 79 are used as written, so the position reference can step by more than a frame.
-    registers = lm.config_registers(symbols=2, start=5, slot=100, nid=0x0707, prbs=8, crb_start=3, coreset=[2, 5])
+    registers = occasion_registers(symbols=2, start=5, slot=100, nid=0x0707, prbs=8, crb_start=3, coreset=[2, 5])
     plans.append(("slot 100 with FREQ written as 0x0123, and two PRBs (N = 2), so that a data word holds"
                   " the last RE of one PRB and the first of the other",
                   registers, occasion(b, registers, channel, [(2, 2), (2, 3)], (12000, 12000), 25.0, rng.random(),
                                       0.004),
                   0x0123))
-    registers = lm.config_registers(symbols=1, start=0, slot=2, nid=0x0708, prbs=8, coreset=range(8))
+    registers = occasion_registers(symbols=1, start=0, slot=2, nid=0x0708, prbs=8, coreset=range(8))
     plans.append(("slot 2 right after slot 100, so the position reference steps back by more than 1120 symbols",
                   registers, occasion(b, registers, channel, [(2, 2)], (12000, 12000), 25.0, rng.random(), 0.0),
+                  None))
+
+    # The bench requires both bounds in this run, and this occasion gives them over a whole CORESET.
+    registers = occasion_registers(symbols=1, start=4, slot=3, nid=0x0809, coreset=range(264), offset=-32)
+    plans.append(("a full 264-PRB CORESET at offset -32, so that every LLR of the occasion lies at 31 or -31",
+                  registers, occasion(b, registers, st.Channel(rng), [(3, 3)], (24000, 24000), 25.0, rng.random(),
+                                      0.0),
                   None))
 
     b.note("Arithmetic extremes, one occasion each:")
@@ -699,7 +717,7 @@ def case_protocol(b):
     base = dict(prbs=40, crb_start=2, nid=0x0A0A)
 
     def make(symbols, start, slot, extra=0, **fields):
-        registers = lm.config_registers(symbols=symbols, start=start, slot=slot, **dict(base, **fields))
+        registers = occasion_registers(symbols=symbols, start=start, slot=slot, **dict(base, **fields))
         count = lm.Config(registers).symbols + extra
         exps = [(1, 1)] * count
         return registers, occasion(b, registers, channel, exps, level, 25.0, rng.random(), 0.01, symbols=count)

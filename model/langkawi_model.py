@@ -99,7 +99,7 @@ ABS_PHASE = 0x21
 THETA = 0x22
 PHI = 0x23
 
-STAGED_RESET = {OCC_CFG: 0x1, SCRAMBLE: 0, CARRIER: 0x108, LOOP_GAIN: 0x10006000, LLR_SCALE: 0x3B}
+STAGED_RESET = {OCC_CFG: 0x1, SCRAMBLE: 0, CARRIER: 0x108, LOOP_GAIN: 0x10006000, LLR_SCALE: 0x39}
 STAGED_MASK = {OCC_CFG: 0x7FF3, SCRAMBLE: 0xFFFF, CARRIER: 0x0FFF01FF, LOOP_GAIN: 0xFFFFFFFF, LLR_SCALE: 0x3F}
 for _word in range(9):
     STAGED_RESET[BITMAP + _word] = 0
@@ -136,7 +136,7 @@ class Config:
 
 
 def config_registers(symbols=1, start=0, slot=0, nid=0, prbs=MAX_PRBS, crb_start=0, kp=0x6000, ki=0x1000,
-                     offset=-5, coreset=(), raw_bitmap=None):
+                     offset=-7, coreset=(), raw_bitmap=None):
     registers = {
         OCC_CFG: (symbols & 0x3) | ((start & 0xF) << 4) | ((slot & 0x7F) << 8),
         SCRAMBLE: nid & 0xFFFF,
@@ -255,10 +255,14 @@ def weight(hbar, phasor_l):
     return sat(rnd(product[0], 14), 16), sat(rnd(product[1], 14), 16)
 
 
+LLR_BITS = 6
+LLR_LIMIT = (1 << (LLR_BITS - 1)) - 1
+
+
 def llr_scale(sum_value, shift):
     if shift >= 0:
-        return sat(rnd(sum_value, shift), 8)
-    return sat(sum_value * (1 << -shift), 8)
+        return sat(rnd(sum_value, shift), LLR_BITS)
+    return sat(sum_value * (1 << -shift), LLR_BITS)
 
 
 def shift_base(config, e0, exps0):

@@ -50,8 +50,26 @@ class Primitives(unittest.TestCase):
 
     def test_negative_llr_shift(self):
         self.assertEqual(lm.llr_scale(3, -2), 12)
-        self.assertEqual(lm.llr_scale(-40, -2), -127)
+        self.assertEqual(lm.llr_scale(-40, -2), -31)
         self.assertEqual(lm.llr_scale(0, -70), 0)
+
+    def test_llr_bound(self):
+        self.assertEqual(lm.LLR_LIMIT, 31)
+        self.assertEqual(lm.llr_scale(61, 1), 31)
+        self.assertEqual(lm.llr_scale(63, 1), 31)
+        self.assertEqual(lm.llr_scale(-61, 1), -30)
+        self.assertEqual(lm.llr_scale(-64, 1), -31)
+        self.assertEqual(lm.llr_scale(127, 0), 31)
+        self.assertEqual(lm.llr_scale(-128, 0), -31)
+        self.assertEqual(lm.llr_scale(8, -2), 31)
+        rng = random.Random(5)
+        seen = set()
+        for _ in range(20000):
+            value = rng.randrange(-(1 << 34), 1 << 34) >> rng.randrange(35)
+            llr = lm.llr_scale(value, rng.randrange(-8, 48))
+            self.assertLessEqual(abs(llr), 31)
+            seen.add(llr)
+        self.assertEqual(seen, set(range(-31, 32)))
 
 
 class Cordic(unittest.TestCase):
