@@ -1,4 +1,5 @@
-// Combining lane: weight times RE on both ports, alignment, port sum and the 8-bit LLRs.
+// Combining lane: weight times RE on both ports, alignment, port sum and the LLRs, one byte each,
+// saturated to -31 to 31 for the decoder's 6-bit input stage.
 module comb_lane (
   input  logic        clk,
   input  logic        rst,
@@ -20,7 +21,7 @@ module comb_lane (
   localparam int STAGES = 8;
 
   // The rounding shift by sh, and the left shift for sh < 0, both come from
-  // t = floor(zc 2**(1 - sh)) and LLR = sat((t + 1) >> 1, 8). Shifts beyond
+  // t = floor(zc 2**(1 - sh)) and LLR = sat((t + 1) >> 1, 31). Shifts beyond
   // -8 or 40 give the same LLRs as those limits.
   function automatic logic [5:0] shift_amount(input logic signed [7:0] shift);
     if (shift < -8'sd8) begin
@@ -45,10 +46,10 @@ module comb_lane (
   function automatic logic [7:0] llr(input logic signed [9:0] value);
     logic signed [10:0] rounded;
     rounded = (11'(value) + 11'sd1) >>> 1;
-    if (rounded > 11'sd127) begin
-      return 8'sd127;
-    end else if (rounded < -11'sd127) begin
-      return -8'sd127;
+    if (rounded > 11'sd31) begin
+      return 8'sd31;
+    end else if (rounded < -11'sd31) begin
+      return -8'sd31;
     end
     return 8'(rounded);
   endfunction
