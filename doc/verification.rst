@@ -174,6 +174,8 @@ Runs
    * - ``+test=extremes``
      - Exponents 0 and 15 with the ports differing, inputs at full scale,
        LLR saturation, a negative LLR shift, a shift above 47 and zero input.
+       A full 264-PRB CORESET at offset -32 puts every LLR of its occasion at
+       31 or -31, and the run fails unless it takes LLRs at both bounds.
        Phase steps of +0.2 and -0.35 turn a symbol, with FREQ written to
        match, put theta(1) and theta(2) in all four quadrants of the phasor.
        Slot 100 and then slot 2 move the position reference by more than
@@ -190,12 +192,22 @@ Runs
        that the first access comes in the first host cycle after
        ``host_rst_n`` rises, with the core idle.
 
+Every occasion programs its own ``LLR_SCALE``. One that needs no particular
+offset is run at -3, which gives LLRs of about 8 to 16. At the reset offset of
+-7 every LLR of these cases lay at 31 or -31 in the model, where the bench
+would compare only the signs and miss faults in the lane's arithmetic. The
+extremes run uses its own offsets (-32, -5 and 31). In the backtoback run the
+first of the two arms before occasion 3 programs -7, which the second arm must
+replace.
+
 Checks at the ports
 -------------------
 
+* Every byte of a beat that is taken must lie in -31 to 31. This is checked
+  before the comparison below, so that a saturation at the wrong bound is
+  reported as such. Each run prints how many LLRs it took at 31 and at -31.
 * Every beat that is taken equals the next expected beat in all 34 bits
-  (data, ``llr_last`` and ``llr_half``). A beat when none is expected fails,
-  and so does an LLR byte of 0x80, which lies outside -127 to 127.
+  (data, ``llr_last`` and ``llr_half``). A beat when none is expected fails.
 * Once ``llr_valid`` is high and the beat is not taken, ``llr_valid`` and the
   beat stay unchanged until the transfer, except when ``rst_n`` is low.
 * An RE with the prompt bit must be taken at every edge at which it is
@@ -283,6 +295,102 @@ that it built. The command of each run lies beside its log in
 
     build/signoff/langkawi_pdcch/bench/obj/bench +test=stalls +re_stall=30 +llr_stall=30 +seed=1 +period_ns=0.9042
 
+Model self-checks
+-----------------
+
+``make ci-model`` runs the model's unit tests in ``tests/model/`` and checks
+that ``model/gen_cases.py`` still writes the committed cases. For the LLRs
+they check that
+
+* ``llr_scale`` gives 31 and -31 at the edges of rounding and of a negative
+  shift, and over 20,000 random sums and shifts stays in -31 to 31 and takes
+  every value in it,
+* the reset value of ``LLR_SCALE`` reads 0x39, an offset of -7,
+* every LLR byte of every case lies in -31 to 31, and all 1,188 beats of the
+  extremes run's full-CORESET occasion carry only 31 and -31,
+* a clean three-symbol occasion at the reset offset has a mean LLR magnitude
+  of 8 to 16 with no LLR at the bound (a known miss, below).
+
+Checks on bad inputs
+--------------------
+
+Each new check was run once on an input that it must reject, on 2026-12-23,
+in a folder outside the checkout. The bench runs used a Verilator build of
+``tb/langkawi_pdcch_tb.sv`` with the RTL of ``design.json``, the SRAM models
+in ``tb/models/`` and ``tests/power/icg_model.sv``, as the power-rule check
+builds it, and the program was run from a folder holding the cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - bad input
+     - what failed
+   * - ``comb_lane`` saturating at 127 and -127, as in release 1.1, run
+       ``+test=extremes``
+     - ``BENCH FAIL LLR 127 in byte 0 of beat 0 of occasion 3 at cycle 11095
+       lies outside -31 to 31``. The other nine runs passed, since their LLRs
+       stay below 31.
+   * - the RTL of release 1.1 (saturation at 127 and reset offset -5), run
+       ``+test=registers``
+     - ``BENCH FAIL cmd.hex line 7: register 0x06 read 0000003b, expected
+       00000039 under mask ffffffff``
+   * - the extremes case written by a copy of the generator with offsets 0
+       and -3 in place of -32 and -5, run ``+test=extremes`` on the current
+       RTL
+     - ``LLRs at the bounds: 0 at 31, 0 at -31`` and ``BENCH FAIL the
+       extremes run took no LLR at 31 or none at -31``. The same case made
+       ``test_extremes_reach_both_bounds`` fail.
+   * - a copy of the model with 8-bit LLRs, its cases written again
+     - ``test_llr_bound`` (127 != 31), ``test_negative_llr_shift``
+       (-127 != -31), ``test_cases_fit_the_bench`` (127 not less than or
+       equal to 31) and ``test_extremes_reach_both_bounds`` failed
+   * - a copy of the model with the reset value 0x3B
+     - ``test_reset_values`` failed (59 != 57 at address 0x06)
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - check
+     - result
+     - run
+   * - bench
+     - all 10 runs pass. First LLR 54 cycles, drain 7,127 cycles, one lane.
+       The runs take 1.25 s of Verilator wall time together, against 40 s
+     - ``signoff run signoff/langkawi_pdcch.toml --only bench,coverage``,
+       signoff 1.6d, 2026-12-23
+   * - coverage
+     - lines 99.9% (1,798 of 1,800), branches 99.6% (764 of 767), against
+       90%
+     - the same run
+   * - mutants, all
+     - 23 of 30 caught, against 26. The seven survivors are the first seven
+       below
+     - ``signoff run signoff/langkawi_pdcch.toml --only mutants``, signoff
+       1.6d, 2026-12-23
+   * - mutants, control
+     - 17 of 20 caught, against 14. The survivors are the last three below
+     - the same run
+   * - model self-checks
+     - 44 of 45 tests pass, and the cases match their generator. The level
+       check at the reset offset fails
+     - ``make ci-model`` and ``python3 model/gen_cases.py --check``,
+       2026-12-23
+
+Known misses
+------------
+
+* ``test_llr_level_at_reset_scale`` fails. The reset offset of -7 was chosen
+  to keep a typical LLR at 8 to 16, but a lower offset gives larger LLRs. The
+  test's clean three-symbol occasion has a mean magnitude of 31.0 at -7, with
+  every LLR at the bound, and 9.0 at -3 with 16 at most. The level is a
+  statement of the specification (Combining and LLRs), so the test stays in
+  until the reset value or that statement changes.
+
 Not checked here
 ----------------
 
@@ -354,6 +462,15 @@ below answers those three from inside the design.
    * - ``intake``: odd half of the data word loaded in every cycle
      - the unused half of a symbol's half-full last word
      - that half never reaches an LLR
+   * - ``occasion_seq``: the RECEIVE match of the case stuck at 1 in the
+       logic of ``done``
+     - outside RECEIVE and DRAIN, an ``rx_done`` with an empty CORESET would
+       complete the occasion
+     - ``rx_done`` rises only in RECEIVE, at least 12 RE transfers after the
+       start moved the state there. The command proved this mutant
+       equivalent on the RTL of release 1.1 (its mutants check on a checkout
+       of 3f5a342, 2026-12-23), and its proof no longer ends within the time
+       limit on the current RTL
    * - ``dmrs_est``: port 1 alignment of the residual term loaded in every
        cycle
      - the alignment follows the current symbol instead of being held from
@@ -407,6 +524,20 @@ message. The three runs take about 25 s.
      - ``lanes_on_stuck.sed``
      - ``u_lane_gate.enable 1, test_enable 0 in RECEIVE``
 
-The sign-off command's own mutant score stays at 23 of 30. Its bench may not
-reach inside the design, and its mutant netlists lose the internal names, so
-the three mutants remain survivors there.
+The sign-off command's own mutant score stays at 23 of 30 (Results). Its bench
+may not reach inside the design, and its mutant netlists lose the internal
+names, so the three mutants remain survivors there.
+
+The three mutations are also planted as faults of the sign-off
+configuration, which the command's faults check runs. Each ``[[fault]]``
+applies a patch from ``tests/faults/`` that makes the same change as its sed
+script, runs ``make check-power-rules`` and expects its rule's message from
+the table above. ``signoff run signoff/langkawi_pdcch.toml --only faults``
+ran on 2026-12-23 on commit 3f5a342 with the three entries added, and caught
+all three in 16 s:
+
+::
+
+  pass lane_gate_reset_term: the command exited with 2 and printed 'u_lane_gate.enable 1, test_enable 0 in IDLE with the core out of reset'
+  pass wgt_bank3_reset_enable: the command exited with 2 and printed 'u_wgt_mem.g_bank[3].u_ram.u_macro.ce_in is high while the core registers hold their reset values'
+  pass lanes_on_stuck: the command exited with 2 and printed 'u_lane_gate.enable 1, test_enable 0 in RECEIVE with the core out of reset'

@@ -92,3 +92,21 @@ scheme = "reset"
 from = ["rst_n", "host_rst_n"]
 modes = ["func"]
 reason = "reset pins, each through reset_sync in its own domain"
+
+# FAULTS
+# The power rules of the specification hold inside the design, where the command's bench may not reach,
+# so the three mutants that break them are caught by the project's own power-rule check.
+[[fault]]
+patch = "tests/faults/wgt_bank3_reset_enable.patch"
+command = "make check-power-rules"
+says = "u_wgt_mem.g_bank[3].u_ram.u_macro.ce_in is high while the core registers hold their reset values"
+
+[[fault]]
+patch = "tests/faults/lane_gate_reset_term.patch"
+command = "make check-power-rules"
+says = "u_lane_gate.enable 1, test_enable 0 in IDLE with the core out of reset"
+
+[[fault]]
+patch = "tests/faults/lanes_on_stuck.patch"
+command = "make check-power-rules"
+says = "u_lane_gate.enable 1, test_enable 0 in RECEIVE with the core out of reset"

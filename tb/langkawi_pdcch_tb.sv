@@ -7,6 +7,7 @@ module langkawi_pdcch_tb;
   localparam int COMMAND_DEPTH = 131072;
   localparam int BEAT_DEPTH = 65536;
   localparam int FIRST_LLR_BOUND = 62;
+  localparam int LLR_LIMIT = 31;                   // 6-bit LLRs, one byte each
   localparam int FULL_OCCASION_BEATS = 3564;       // 264 PRBs, 3 symbols
   localparam int WATCHDOG_CYCLES = 20000;
   localparam longint RUN_LIMIT_CYCLES = 5000000;
@@ -325,6 +326,8 @@ module langkawi_pdcch_tb;
   longint mark_cycle = 0;
   int first_llr_worst = -1;
   int drain_worst = -1;
+  int upper_bound_llrs = 0;                        // LLRs taken at +31
+  int lower_bound_llrs = 0;                        // LLRs taken at -31
 
   function automatic int next_expected();
     int index = expected_index;
@@ -349,6 +352,7 @@ module langkawi_pdcch_tb;
     logic [63:0] want;
     logic [7:0] tag;
     int index;
+    int llr;
 
     if (!rst_n) begin
       core_low_edges <= core_low_edges + 1;
@@ -405,12 +409,22 @@ module langkawi_pdcch_tb;
           fail($sformatf("unexpected LLR beat at cycle %0d: %s", cycle, beat_text(beat)));
         want = expected[index];
         tag = want[47:40];
+
+        // range before the comparison, so that a wrong saturation is reported as such
+        for (int lane = 0; lane < 4; lane++) begin
+          llr = int'($signed(beat[8 * lane +: 8]));
+          if (llr > LLR_LIMIT || llr < -LLR_LIMIT)
+            fail($sformatf("LLR %0d in byte %0d of beat %0d of occasion %0d at cycle %0d lies outside -%0d to %0d",
+                           llr, lane, tag_received[tag], tag, cycle, LLR_LIMIT, LLR_LIMIT));
+          if (llr == LLR_LIMIT)
+            upper_bound_llrs++;
+          if (llr == -LLR_LIMIT)
+            lower_bound_llrs++;
+        end
+
         if (beat != want[33:0])
           fail($sformatf("LLR beat %0d of occasion %0d (llr.hex line %0d) at cycle %0d: got %s, expected %s",
                          tag_received[tag], tag, index + 1, cycle, beat_text(beat), beat_text(want[33:0])));
-        for (int lane = 0; lane < 4; lane++)
-          if (beat[8 * lane +: 8] == 8'h80)
-            fail($sformatf("LLR of -128 at cycle %0d", cycle));
         if (tag_received[tag] == 0)
           tag_first_cycle[tag] = cycle;
         tag_received[tag]++;
@@ -630,6 +644,9 @@ module langkawi_pdcch_tb;
       fail("no LLR followed the last final RE");
     if (test_name == "workload" && (first_llr_worst < 0 || drain_worst < 0))
       fail("the workload run measured no full occasion with llr_ready held high");
+    $display("LLRs at the bounds: %0d at %0d, %0d at -%0d", upper_bound_llrs, LLR_LIMIT, lower_bound_llrs, LLR_LIMIT);
+    if (test_name == "extremes" && (upper_bound_llrs == 0 || lower_bound_llrs == 0))
+      fail($sformatf("the extremes run took no LLR at %0d or none at -%0d", LLR_LIMIT, LLR_LIMIT));
     if (first_llr_worst >= 0)
       $display("FIGURE first_llr_cycles %0d", first_llr_worst);
     if (drain_worst >= 0)
