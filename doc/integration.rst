@@ -233,9 +233,35 @@ workload power                165.7 mW          168.9 mW       169.0 mW
 
 The specification allows 3% of 0.63 V per rail in all. The chip grid's drop
 down to the feed points adds to the block's, so the chip grid may drop only
-the rest, 0.80% with the R11 figure. The power and the drop take 4 mW for
-each 256x128 macro and 2.5 mW for each 256x64 (144.4 mW of the workload's
-169.0 mW on R11), which are estimates.
+the rest, 0.80% with the R11 figure.
+
+The workload power of R11 comes from its sign-off run (``make signoff`` on
+commit 19f61a6), at SS in the functional mode. The power check gives it by
+group, and ``scripts/power_split.py`` splits each group from that run's own
+power tables. The clock tree is every cell whose output carries a clock,
+which takes in the clock gates and the tree's delay cells.
+
+==============  ========  =========  =======  ======  ======
+group, mW       internal  switching  leakage  stated  total
+==============  ========  =========  =======  ======  ======
+macros          65.50     0.07       2.84     76.00   144.41
+clock tree      5.29      3.64       0.25     0.00    9.18
+registers       7.63      0.41       0.26     0.00    8.30
+combinational   2.72      2.75       1.60     0.00    7.07
+total           81.14     6.86       4.96     76.00   168.96
+==============  ========  =========  =======  ======  ======
+
+The macro figure of 144.4 mW holds two estimates of the same power. The
+SRAM Liberty views give 68.4 mW, about 3.1 mW for each of the 22 macros.
+Nearly all of it is the clock pin's internal energy, 1.345 pJ per edge,
+which the views charge at every edge whether or not the macro is enabled.
+The other 76.0 mW are the specification's figures for IR analysis at full
+access rate, 4 mW for each of the 14 256x128 macros and 2.5 mW for each of
+the 8 256x64 macros, which the sign-off configuration adds to each macro.
+
+The drop is judged with the views' power and the stated figures together, so
+it counts the macros twice and is pessimistic by the views' share, 68.4 mW
+of the 169.0 mW. We have not run the drop without the views' power.
 
 Checks of the views
 -------------------
