@@ -14,9 +14,8 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/base
 FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/langkawi_pdcch/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/langkawi_pdcch/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/eco
-ECO2_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/eco2
-FINAL_RESULTS = $(ECO2_RESULTS)
+LLR6_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/llr6
+FINAL_RESULTS = $(LLR6_RESULTS)
 
 # The platform config overwrites DONT_USE_CELLS, so the full list goes on the command line. DFFHQx4 has
 # no scan twin, and barring it makes synthesis map every register to DFFHQN.
@@ -28,7 +27,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place place-repair cts grt route final close gds final-gds early flow-vars check-floorplan check-floorplan-bad ir-sources FORCE
+.PHONY: synth floorplan place place-repair cts grt route final eco gds final-gds early flow-vars check-floorplan check-floorplan-bad ir-sources FORCE
 
 synth: $(FLOW_RESULTS)/1_2_yosys.v
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -37,7 +36,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
-close: $(ECO2_RESULTS)/6_final.odb
+eco: $(LLR6_RESULTS)/6_final.odb
 gds final-gds: $(FINAL_RESULTS)/6_final.gds
 
 flow-vars:
@@ -88,58 +87,6 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.st
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-# CLOSING REPAIR
-# The last stage mends the routed database with its extracted parasitics at the slow and fast
-# corners, reroutes what it changed, and hands the result to the flow's final stage as a variant of
-# its own, which extracts it, writes its DEF and netlist and streams its GDS. It runs in two rounds.
-# The first also edits the clock tree (root delay, late leaves), and the second starts from the
-# first one's extraction, so that a register behind a moved leaf is timed with its new wires: on R09
-# the first round's session had put one scan shift path above 0 that sign-off read 0.22 ps short at FF.
-# Sign-off, the hand-off views and the project's own checks read the second round's variant.
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
-ECO2_ORFS = $(ORFS) FLOW_VARIANT=eco2
-ECO_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/eco
-ECO2_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/eco2
-FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/base
-
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.stamp
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
-	ECO_START_DB=$(abspath $(FLOW_RESULTS)/6_final.odb) \
-	ECO_START_SDC=$(abspath $(FLOW_RESULTS)/6_final.sdc) \
-	ECO_START_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) \
-	ECO_START_DRC=$(abspath $(FLOW_REPORTS)/5_route_drc.rpt) \
-	ECO_DB=$(abspath $@) \
-	ECO_DRC=$(abspath $(ECO_REPORTS)/6_0_eco_drc.rpt) \
-	ECO_CLOCK_EDITS=1 ECO_PREFIX=eco \
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-
-STAGE_FILES_eco = flow/eco.tcl
-STAGE_FILES_eco2 = flow/eco.tcl
-
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-6_report
-
-$(ECO2_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco2.stamp
-	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS)
-	ECO_START_DB=$(abspath $(ECO_RESULTS)/6_final.odb) \
-	ECO_START_SDC=$(abspath $(ECO_RESULTS)/6_final.sdc) \
-	ECO_START_SPEF=$(abspath $(ECO_RESULTS)/6_final.spef) \
-	ECO_START_DRC=$(abspath $(ECO_REPORTS)/6_0_eco_drc.rpt) \
-	ECO_DB=$(abspath $@) \
-	ECO_DRC=$(abspath $(ECO2_REPORTS)/6_0_eco_drc.rpt) \
-	ECO_CLOCK_EDITS=0 ECO_PREFIX=eco2 \
-	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	cp $(ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc
-
-$(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/6_1_fill.odb
-	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
-	$(ECO2_ORFS) do-6_report
-
-$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.odb
-	$(ECO2_ORFS) do-gds
-
 # RELEASE 1.1
 # Release 1.1 is the functional ECO's start. Its files are taken from its commit into a folder of their
 # own, and its make builds the routed database after the closing repair there, as it did for R11.
@@ -164,7 +111,44 @@ $(START_RESULTS)/6_final.odb: $(START_HOME)/commit FORCE
 	test "$$(cat $(START_HOME)/commit)" = $(START_COMMIT)
 	cd $(START_HOME) && env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS FLOW_HOME=$(FLOW_HOME) $(MAKE) --no-print-directory close
 
+# FUNCTIONAL ECO
+# Release 1.2 changes the LLRs' saturation and LLR_SCALE's reset value on release 1.1's routed and
+# closed database, which keeps its outline, pins, clock tree and placement. The stage compares the
+# start's synthesized netlist with the new RTL's, puts the new gates of each changed endpoint beside
+# it, reroutes what changed, and times and mends it on parasitics extracted in the same session. It is
+# a variant of its own, whose final stage extracts it, writes its DEF and netlist and streams its GDS.
+LLR6_ORFS = $(ORFS) FLOW_VARIANT=llr6
+LLR6_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/llr6
+LLR6_WORK = $(FLOW_WORK)/llr6
+
+STAGE_FILES_llr6 = flow/functional_eco.tcl flow/eco_dump.tcl flow/eco_patch.py
+
+$(LLR6_RESULTS)/6_1_fill.odb: $(START_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/llr6.stamp
+	mkdir -p $(LLR6_RESULTS) $(LLR6_REPORTS)
+	ECO_START_DB=$(abspath $(START_RESULTS)/6_final.odb) \
+	ECO_START_SDC=$(abspath $(START_RESULTS)/6_final.sdc) \
+	ECO_START_SPEF=$(abspath $(START_RESULTS)/6_final.spef) \
+	ECO_START_NETLIST=$(abspath $(START_BASE)/1_2_yosys.v) \
+	ECO_NEW_NETLIST=$(abspath $(FLOW_RESULTS)/1_2_yosys.v) \
+	ECO_WORK=$(abspath $(LLR6_WORK)) \
+	ECO_DB=$(abspath $@) \
+	ECO_DRC=$(abspath $(LLR6_REPORTS)/6_0_eco_drc.rpt) \
+	ECO_PREFIX=llr6 \
+	$(LLR6_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(START_RESULTS)/6_final.sdc $(LLR6_RESULTS)/6_1_fill.sdc
+
+$(LLR6_RESULTS)/6_final.odb: $(LLR6_RESULTS)/6_1_fill.odb
+	cp $(LLR6_RESULTS)/6_1_fill.sdc $(LLR6_RESULTS)/6_final.sdc
+	$(LLR6_ORFS) do-6_report
+
+$(LLR6_RESULTS)/6_final.gds: $(LLR6_RESULTS)/6_final.odb
+	$(LLR6_ORFS) do-gds
+
 # HAND-OFF VIEWS
+# The ECO keeps release 1.1's floorplan and scan chains, so the views and the checks of the final
+# database take them from the start.
+HANDOFF_FLOORPLAN = $(START_WORK)/floorplan.json
+HANDOFF_SCAN_CHAINS = $(START_WORK)/scan_chains.json
 include scripts/handoff.mk
 
 # The placed database as sign-off reads it before routing.
@@ -247,7 +231,9 @@ signoff: handoff
 	test $$checks = 0 && test $$verdict = 0
 
 # LAYOUT PICTURE
-# runs/layout.png is written by this target from the latest database.
+# runs/layout.png is written by this target from the latest database, with the functional ECO's cells
+# marked when that is the ECO's.
 picture:
-	$(OPENROAD) -python -exit -no_splash scripts/layout_picture.py boxes $(CHECK_LATEST_DB) $(FLOW_WORK)/layout_boxes.txt
+	$(OPENROAD) -python -exit -no_splash scripts/layout_picture.py boxes $(CHECK_LATEST_DB) $(FLOW_WORK)/layout_boxes.txt \
+		$(if $(filter $(FINAL_RESULTS)/%,$(CHECK_LATEST_DB)),llr6_)
 	$(PYTHON_EXE) scripts/layout_picture.py draw $(FLOW_WORK)/layout_boxes.txt runs/layout.png

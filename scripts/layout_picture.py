@@ -1,8 +1,11 @@
 """Draws a placed or routed database as a PNG, with standard cells coloured by unit.
 
 Run in two steps, since the database reader and the renderer live in different Pythons:
-    openroad -python -exit scripts/layout_picture.py boxes DB BOXES
+    openroad -python -exit scripts/layout_picture.py boxes DB BOXES [ECO_PREFIX]
     $PYTHON_EXE scripts/layout_picture.py draw BOXES PNG
+
+Cells whose names begin with ECO_PREFIX, fillers aside, are drawn in white with a margin of 2 um, so
+that an ECO's few cells show at the picture's scale.
 """
 
 import sys
@@ -16,6 +19,8 @@ UNITS = [
 ]
 OTHER = 0x555555
 MACRO = 0xffffff
+ECO = 0xff2020
+ECO_MARGIN = 2.0
 
 
 def unit_of(name):
@@ -25,7 +30,7 @@ def unit_of(name):
     return "other"
 
 
-def write_boxes(database, boxes):
+def write_boxes(database, boxes, eco_prefix=None):
     import odb
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
@@ -41,6 +46,17 @@ def write_boxes(database, boxes):
             box = inst.getBBox()
             kind = "macro" if master.isBlock() else unit_of(inst.getName())
             out.write(f"{kind} {box.xMin() / scale} {box.yMin() / scale} {box.xMax() / scale} {box.yMax() / scale}\n")
+        if eco_prefix:
+            marked = 0
+            for inst in block.getInsts():
+                if not inst.getName().startswith(eco_prefix) or inst.getMaster().isFiller():
+                    continue
+                box = inst.getBBox()
+                out.write(f"eco {box.xMin() / scale - ECO_MARGIN} {box.yMin() / scale - ECO_MARGIN} "
+                          f"{box.xMax() / scale + ECO_MARGIN} {box.yMax() / scale + ECO_MARGIN}\n")
+                marked += 1
+            if marked == 0:
+                sys.exit(f"layout_picture.py: no cell of {database} begins with {eco_prefix}")
 
 
 def draw(boxes, png):
@@ -49,7 +65,7 @@ def draw(boxes, png):
     layout = kdb.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("layout")
-    colours = dict(UNITS, other=OTHER, macro=MACRO, die=0x888888)
+    colours = dict(UNITS, other=OTHER, macro=MACRO, die=0x888888, eco=ECO)
     layers = {name: layout.layer(index + 1, 0) for index, name in enumerate(colours)}
     with open(boxes) as handle:
         for line in handle:
@@ -81,6 +97,6 @@ def draw(boxes, png):
 
 if __name__ == "__main__":
     if sys.argv[1] == "boxes":
-        write_boxes(sys.argv[2], sys.argv[3])
+        write_boxes(sys.argv[2], sys.argv[3], sys.argv[4] if len(sys.argv) > 4 else None)
     else:
         draw(sys.argv[2], sys.argv[3])
