@@ -121,7 +121,7 @@ LLR6_ORFS = $(ORFS) FLOW_VARIANT=llr6
 LLR6_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/llr6
 LLR6_WORK = $(FLOW_WORK)/llr6
 
-STAGE_FILES_llr6 = flow/functional_eco.tcl flow/eco_dump.tcl flow/eco_patch.py
+STAGE_FILES_llr6 = flow/functional_eco.tcl flow/eco_dump.tcl flow/eco_patch.py flow/eco_extract.tcl
 
 $(LLR6_RESULTS)/6_1_fill.odb: $(START_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/llr6.stamp
 	mkdir -p $(LLR6_RESULTS) $(LLR6_REPORTS)

@@ -36,7 +36,8 @@ read_spef -corner fast $::env(ECO_START_SPEF)
 # Both synthesized netlists are linked in sessions of their own and compared endpoint by endpoint.
 # The patch holds the new netlist's gates in front of every endpoint whose function changed, up to the
 # signals that the start database already has.
-set flow_dir [file dirname [info script]]
+set ::flow_dir [file dirname [info script]]
+set flow_dir $::flow_dir
 foreach {netlist dump} [list $::env(ECO_START_NETLIST) $work/start.dump $::env(ECO_NEW_NETLIST) $work/new.dump] {
   set ::env(DUMP_NETLIST) $netlist
   set ::env(DUMP_OUT) $dump
@@ -447,13 +448,12 @@ proc route_changes {} {
   return $rerouted
 }
 
+# The extraction runs on a copy of the database in a session of its own. OpenRCX orders each net's
+# wire again as it extracts, and a database written after that lost the router's patches: R12's fourth
+# try read 7,500 spacing and end-of-line markers at sign-off and 11 wires missing from the GDS.
 proc extract {} {
-  if {![info exists ::process_corner]} {
-    define_process_corner -ext_model_index 0 X
-    set ::process_corner X
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(ECO_WORK)/extracted.spef
+  write_db $::env(ECO_WORK)/extract.odb
+  exec openroad -exit -no_splash $::flow_dir/eco_extract.tcl >@ stdout 2>@ stderr
   read_spef -corner slow $::env(ECO_WORK)/extracted.spef
   read_spef -corner fast $::env(ECO_WORK)/extracted.spef
 }

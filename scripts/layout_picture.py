@@ -4,7 +4,7 @@ Run in two steps, since the database reader and the renderer live in different P
     openroad -python -exit scripts/layout_picture.py boxes DB BOXES [ECO_PREFIX]
     $PYTHON_EXE scripts/layout_picture.py draw BOXES PNG
 
-Cells whose names begin with ECO_PREFIX, fillers aside, are drawn in white with a margin of 2 um, so
+Cells whose names begin with ECO_PREFIX, fillers aside, are drawn in red with a margin of 2 um, so
 that an ECO's few cells show at the picture's scale.
 """
 
