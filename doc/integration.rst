@@ -3,9 +3,9 @@ Langkawi-PDCCH integration notes
 
 Langkawi-PDCCH goes into the modem as a hard block of 342.90 x 217.08 um on
 ASAP7, with its own clock tree, its power grid up to M9 and its scan chains.
-The modem carries two instances. ``make handoff`` builds the block to its
-closing stage and writes the views from that database into
-``build/flow/handoff``:
+The modem carries two instances. ``make handoff`` rebuilds release 1.1's
+closed database from its commit, applies release 1.2's functional ECO to it
+and writes the views from the ECO's database into ``build/flow/handoff``:
 
 ===================================  ============================================================
 file                                 contents
@@ -41,11 +41,52 @@ delay to every arc.
 The SRAM macros have a typical view only. Every SRAM timing, power and IR
 figure below is therefore an estimate.
 
-Figures are given for the database handed off, run R11 after its closing
-repair (``runs/r11_chip_port_hold.rst``), and for comparison for R08, the
-release build of commit d640ff6, and for R06, the first routed database.
-R10 rebuilt R08's flow with the closing repair in two rounds and gave the
-same clock and IR figures as R08.
+Figures are given for the database handed off, run R12, which is R11's
+database after the functional ECO (``runs/r12_functional_eco.rst``), and
+for comparison for R11 and for R08, the release builds of commits 19f61a6
+and d640ff6. R06, the first routed database, is in its own record.
+
+Release 1.2
+-----------
+
+Release 1.2 changes what the decoder receives and nothing else at the
+block's boundary:
+
+=====================  ===========================  ===========================
+item                   release 1.1                  release 1.2
+=====================  ===========================  ===========================
+LLR range              -127 to 127                  -31 to 31
+LLR format             one byte, two's complement   one byte, two's complement
+``LLR_SCALE`` reset    0x3B (offset -5)             0x39 (offset -7)
+=====================  ===========================  ===========================
+
+Each LLR saturates symmetrically after the same rounding, so the decoder's
+6-bit input stage takes the low six bits of each byte. At the reset offset
+of -7, every LLR of a clean three-symbol occasion lies at the bound in the
+reference model, where the change asked for about 8 to 16. A lower offset
+gives larger LLRs, and -3 (0x3D) gives that level (verification notes,
+Known misses). Software that sets ``LLR_SCALE`` for every occasion, as the
+bench does, is not affected.
+
+The change was made as an ECO on release 1.1's routed and closed database.
+The outline, the pins and their order, the clock tree and the place of every
+cell of the start are unchanged, which sign-off's frozen check holds:
+
+==========================  =======
+frozen check, R12           figure
+==========================  =======
+cells added                 39
+cells removed               31
+cells resized or moved      0
+nets rerouted               123
+==========================  =======
+
+The nets rerouted are the 39 new ones, the 31 of the removed gates and 53
+nets of the start whose wires changed where the new gates stand. Ports,
+registers, scan chains and the clock tree are the same, so a chip that
+integrated release 1.1 takes the new views without other change. No value
+of R12's timing models moves by more than 0.46 ps from R11's, the largest
+being the setup of ``re_valid`` at SS.
 
 Pins
 ----
@@ -95,13 +136,13 @@ any negative slack and on any ``re_`` or ``llr_`` port without a path
 against ``clk_chip``.
 
 ================  ===========================  ===========================  ===========================
-check-ports       R06                          R08                          R11
+check-ports       R08                          R11                          R12
 ================  ===========================  ===========================  ===========================
-SS setup, worst   +53.4 ps, ``llr_ready``      +6.0 ps, ``llr_ready``       +6.1 ps, ``llr_ready``
-SS hold, worst    +90.5 ps, ``re_sos``         +126.6 ps, ``re_first``      +126.6 ps, ``re_first``
-FF setup, worst   +104.9 ps, ``llr_ready``     +99.4 ps, ``llr_ready``      +99.5 ps, ``llr_ready``
-FF hold, worst    -14.6 ps, ``llr_data[1]``    -30.5 ps, ``llr_data[0]``    +6.8 ps, ``llr_data[25]``
-result            fail (15 outputs, FF hold)   fail (36 outputs, FF hold)   pass
+SS setup, worst   +6.0 ps, ``llr_ready``       +6.1 ps, ``llr_ready``       +6.1 ps, ``llr_ready``
+SS hold, worst    +126.6 ps, ``re_first``      +126.6 ps, ``re_first``      +126.7 ps, ``re_first``
+FF setup, worst   +99.4 ps, ``llr_ready``      +99.5 ps, ``llr_ready``      +99.5 ps, ``llr_ready``
+FF hold, worst    -30.5 ps, ``llr_data[0]``    +6.8 ps, ``llr_data[25]``    +6.8 ps, ``llr_data[25]``
+result            fail (36 outputs, FF hold)   pass                         pass
 ================  ===========================  ===========================  ===========================
 
 The flow keeps ``clk_chip`` at 350 ps at FF as well, where the block's own
@@ -129,25 +170,24 @@ at SS with the 5% late derate, counted through the driving cell of the
 constraints.
 
 ===============================  ===============  ===============  ===============
-clk insertion                    R06              R08              R11
+clk insertion                    R08              R11              R12
 ===============================  ===============  ===============  ===============
-clock check, SS, latest          386.9 ps         303.6 ps         303.6 ps
-clock check, skew                111.0 ps         68.6 ps          68.6 ps
-model SS, latest and earliest    357.1, 237.5 ps  304.7, 211.9 ps  304.7, 211.8 ps
-model TT, latest and earliest    294.5, 189.7 ps  251.0, 169.6 ps  250.9, 169.5 ps
-model FF, latest and earliest    263.3, 164.9 ps  224.2, 147.6 ps  224.2, 147.5 ps
+clock check, SS, latest          303.6 ps         303.6 ps         303.6 ps
+clock check, skew                68.6 ps          68.6 ps          68.6 ps
+model SS, latest and earliest    304.7, 211.9 ps  304.7, 211.8 ps  304.7, 211.8 ps
+model TT, latest and earliest    251.0, 169.6 ps  250.9, 169.5 ps  250.9, 169.5 ps
+model FF, latest and earliest    224.2, 147.6 ps  224.2, 147.5 ps  224.2, 147.5 ps
 ===============================  ===============  ===============  ===============
 
-For R06 the SS model gives 374.9 ps with the derate. The clock check counts
-7.6 ps more up to the root buffer, through the driving cell, and the
-remaining 4.4 ps is the root buffer's slower response to that cell's edge.
-``make check-views`` holds the two within 6 ps.
+``make check-views`` holds the SS model's insertion, with the 5% late
+derate, within 6 ps of the clock check's, counted from the first buffer,
+and passed on R12's views.
 
-R08's and R11's insertion is under the 350 ps cap; R06's was over it. The port
-results above are taken with the tree as built, so they already include it.
+The insertion is under the 350 ps cap in all three runs. The port results
+above are taken with the tree as built, so they already include it.
 
 ``host_clk`` reaches only the register port's host-side registers near the
-north edge. Its insertion is 88.6 ps at SS in the R06 model. It is
+north edge. Its insertion is 87.9 ps at SS in the R12 model. It is
 asynchronous to ``clk`` and needs no balance with it.
 
 Resets
@@ -193,7 +233,7 @@ Every register is a scan flop. Chain i shifts from ``scan_in[i]`` to
 ``scan_out[i]``:
 
 =========  ============  ==================================  ==========
-chains     clock         registers each (R06)                total
+chains     clock         registers each (R12)                total
 =========  ============  ==================================  ==========
 0 to 30    ``clk``       340 or 341                          10,570
 31         ``host_clk``  80                                  80
@@ -222,21 +262,22 @@ every strap. The block's drop was judged at SS with the feed points where the
 straps cross a 25 um grid (216 for ``VDD`` and 224 for ``VSS``, in
 ``signoff/ir_sources.toml``), which stand for the vias of the chip grid.
 
-============================  ================  =============  ===============
-IR drop, SS                   R06               R08            R11
-============================  ================  =============  ===============
-block, ``VDD``                2.30% (14.5 mV)   2.20%          2.20% (13.9 mV)
-block, ``VSS``                not recorded      not recorded   1.59% (10.0 mV)
-left for the chip grid        0.70% (4.4 mV)    0.80%          0.80% (5.0 mV)
-workload power                165.7 mW          168.9 mW       169.0 mW
-============================  ================  =============  ===============
+============================  =============  ===============  ===============
+IR drop, SS                   R08            R11              R12
+============================  =============  ===============  ===============
+block, ``VDD``                2.20%          2.20% (13.9 mV)  2.20% (13.9 mV)
+block, ``VSS``                not recorded   1.59% (10.0 mV)  1.59% (10.0 mV)
+left for the chip grid        0.80%          0.80% (5.0 mV)   0.80% (5.0 mV)
+workload power                168.9 mW       169.0 mW         169.0 mW
+============================  =============  ===============  ===============
 
 The specification allows 3% of 0.63 V per rail in all. The chip grid's drop
 down to the feed points adds to the block's, so the chip grid may drop only
-the rest, 0.80% with the R11 figure.
+the rest, 0.80% with the R12 figure.
 
-The workload power of R11 comes from its sign-off run (``make signoff`` on
-commit 19f61a6), at SS in the functional mode. The power check gives it by
+The workload power of R12 comes from its sign-off run (``make signoff`` in a
+clean clone of commit 5caf315), at SS in the functional mode. R11's run gave
+the same split within 0.01 mW. The power check gives it by
 group, and ``scripts/power_split.py`` splits each group from that run's own
 power tables. The clock tree is every cell whose output carries a clock,
 which takes in the clock gates and the tree's delay cells.
@@ -247,8 +288,8 @@ group, mW       internal  switching  leakage  stated  total
 macros          65.50     0.07       2.84     76.00   144.41
 clock tree      5.29      3.64       0.25     0.00    9.18
 registers       7.63      0.41       0.26     0.00    8.30
-combinational   2.72      2.75       1.60     0.00    7.07
-total           81.14     6.86       4.96     76.00   168.96
+combinational   2.71      2.75       1.60     0.00    7.06
+total           81.14     6.86       4.96     76.00   168.95
 ==============  ========  =========  =======  ======  ======
 
 The macro figure of 144.4 mW holds two estimates of the same power. The

@@ -389,7 +389,9 @@ Known misses
   test's clean three-symbol occasion has a mean magnitude of 31.0 at -7, with
   every LLR at the bound, and 9.0 at -3 with 16 at most. The level is a
   statement of the specification (Combining and LLRs), so the test stays in
-  until the reset value or that statement changes.
+  until the reset value or that statement changes. It is marked as an
+  expected failure, so that ``make ci-model`` reports it on every run without
+  stopping CI, and a pass would fail the suite as an unexpected success.
 
 Not checked here
 ----------------

@@ -33,10 +33,19 @@ R10   clean rebuild, two rounds  routed      +4.6      0.0       +5.2      0    
 R11   first round, port hold     routed      -55.4     -0.22     --        0           0      --
 R11   same, beside the driver    routed      -17.5     -0.09     --        0           0      --
 R11   second round, sign-off     routed      +4.6      0.0       +5.2      0           0      38,639
+R12   start rebuilt, 19f61a6     routed      +4.6      0.0       --        0           0      --
+R12   ECO, cones from registers  routed      -39.0     -0.69     --        0           --     --
+R12   ECO, start signals reused  routed      -50.5     -1.04     --        0           --     --
+R12   ECO, signals tapped        routed      +4.6      0.0       --        0           --     --
+R12   ECO to GDS, sign-off       routed      +4.6      0.0       +5.2      0           40236  --
+R12   ECO, own extraction        routed      +4.6      0.0       +5.2      0           0      38,639
 ====  =========================  ==========  ========  ========  ========  ==========  =====  ==========
 
 The hold column gives what the flow's hold repair left, worst over both
-corners, where it did not close. R08's record (``runs/r08_closure.rst``)
+corners, where it did not close. R12's rows are the functional ECO's tries
+on R11's database (``runs/r12_functional_eco.rst``), timed on the parasitics
+that the stage extracts after its routing. The DRC column of its fourth try
+gives sign-off's routing markers, which the fifth try removed. R08's record (``runs/r08_closure.rst``)
 gives the clock tree's figures at each stage.
 
 Area in the sign-off rows is the standard-cell area of the sign-off command

@@ -2,7 +2,7 @@ name,figure,value
 langkawi_pdcch,bench_drain_cycles,7127
 langkawi_pdcch,bench_first_llr_cycles,54
 langkawi_pdcch,bench_lanes,1
-langkawi_pdcch,cell_area_um2,13358
+langkawi_pdcch,cell_area_um2,13358.4
 langkawi_pdcch,core_area_um2,73231.8
 langkawi_pdcch,die_area_um2,74436.7
 langkawi_pdcch,drain_lane_cycles,7127
@@ -11,8 +11,8 @@ langkawi_pdcch,exceptions,24
 langkawi_pdcch,hold_slack_ns,0.005193
 langkawi_pdcch,max_delays_ns,0.9042
 langkawi_pdcch,period_ns,0.9042
-langkawi_pdcch,power_mw,168.96
+langkawi_pdcch,power_mw,168.954
 langkawi_pdcch,setup_slack_ns,0.004588
-langkawi_pdcch,synth_cells,96570
+langkawi_pdcch,synth_cells,96546
 langkawi_pdcch,timed_endpoints,48644
-langkawi_pdcch,wire_length_um,749121
+langkawi_pdcch,wire_length_um,749293

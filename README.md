@@ -1,82 +1,106 @@
 # Langkawi-PDCCH
 
+**Release 1.2 is commit 5caf315.** Since release 1.1 each LLR saturates to
+-31..31 in place of -127..127, and `LLR_SCALE` resets to an offset of -7 in
+place of -5, for the decoder's 6-bit input stage. The change was made as a
+functional ECO on release 1.1's routed and closed database (run R12,
+`runs/r12_functional_eco.rst`): 39 gates added, 31 removed, no start cell
+moved or resized, 123 nets rerouted, with the outline, pins, clock tree and
+placement held by sign-off's frozen check. Every target below was measured
+again on the ECO's database.
+
 Langkawi-PDCCH is the PDCCH demodulator of a 5G mmWave handset modem. It takes
 the frequency-domain REs of one FR2 carrier (120 kHz subcarrier spacing, up to
 264 PRBs, two receive ports), estimates the channel from the CORESET's DMRS,
 tracks the common phase error across the CORESET symbols with a second-order
-loop, combines both ports and sends 8-bit QPSK LLRs to the polar decoder. It
-is one flat ASAP7 block with 22 SRAM macros, clocked at 1105.92 MHz, built
-from SystemVerilog with OpenROAD-flow-scripts.
+loop, combines both ports and sends QPSK LLRs of 6 bits, one byte each, to the
+polar decoder. It is one flat ASAP7 block with 22 SRAM macros, clocked at
+1105.92 MHz, built from SystemVerilog with OpenROAD-flow-scripts.
 
-![Routed layout, cells coloured by unit](runs/layout.png)
+![Routed layout of R12, cells coloured by unit, the ECO's cells in red](runs/layout.png)
 
-**Status: not signed off.** The RTL is frozen (commit bfe61e5) and the
-outline is fixed at 340.74 x 214.92 um of core (die 342.90 x 217.08 um,
-74,437 um2). Run R11 built it from an empty build folder to GDS with the
-closing repair in two rounds, and `make signoff` ran on it from a clean
-clone of commit 19f61a6. `signoff` gave SIGNOFF OPEN: 26 checks passed,
-among them setup (+4.6 ps) and hold (+5.2 ps) at every corner in both
-modes, slew, clocks, routing, equivalence, gate simulation, LVS, DRC and IR
-drop. No check failed. One bar stays open:
+**Status: not signed off.** `make signoff` in a clean clone at commit
+5caf315 gave SIGNOFF OPEN: 28 checks passed, among them setup (+4.6 ps) and
+hold (+5.2 ps) at SS, TT and FF in both modes, equivalence of the ECO's
+netlist with the new RTL's, the frozen check, gate simulation, routing, LVS,
+DRC and IR drop. No check failed. One bar stays open:
 
-- mutants: 23 of 30 against 26, open with a `tool:` row, since the three
-  survivors that break the specification's power rules are caught only by
-  the project's own power-rule check (`make check-power-rules`), the
-  command's bench not being allowed inside the design.
+- mutants: 23 of 30 against 26, open with a `tool:` row. Three survivors
+  break the specification's power rules, which only a monitor inside the
+  design sees. The command's bench may not reach inside, so the project's
+  power-rule check (`make check-power-rules`) stands in, and sign-off's faults
+  check runs the three as faults of the configuration and passes on them.
 
-Every one of the project's own checks passes, the check of the LLR and
-`re_ready` outputs against a chip clock held at 350 ps at FF among them
-(worst hold +6.8 ps), which R10 had missed by 21.1 ps
-(`runs/r11_chip_port_hold.rst`). The open item stands in `signoff/pending`.
+Every one of the project's own checks passes. One miss of the change itself
+is listed in `signoff/pending`: at the reset offset of -7 every LLR of a
+clean occasion lies at the bound, where the change asked for about 8 to 16,
+because a lower offset gives larger LLRs (-3 would give that level). The
+model's level test runs as an expected failure until the reset value is
+settled (verification notes, Known misses).
 
-**Release 1.1** is commit 19f61a6 (tag `v1.1`), the commit that R11's
-release build ran. It is released from the best routed database, not signed
-off: `signoff --release` on R11 gave SIGNOFF FAIL, 27 checks passed and the
-mutant bar failed (76.7% against at least 85% at release), since the release
-bars let no item stand open. Release 1.0 was commit d640ff6 (tag `v1.0`),
-R08's release build, which also missed hold at FF, slew at SS and the chip
-clock's output hold.
+## Releases
+
+A release is named by its commit, and every build of a release starts from
+that commit. Release 1.1 stays buildable: `make start` takes its files from
+its commit into `build/release-1.1` and builds its closed database there.
+
+| release | commit | run | verdict |
+|---|---|---|---|
+| 1.2 | 5caf315 | R12, functional ECO on R11 | SIGNOFF OPEN, mutants open; `--release` SIGNOFF FAIL on mutants |
+| 1.1 | 19f61a6 | R11 | SIGNOFF OPEN, mutants open; `--release` SIGNOFF FAIL on mutants |
+| 1.0 | d640ff6 | R08 | missed hold at FF, slew at SS and the chip clock's output hold |
+
+None of them is signed off, since the release bars let no item stand open.
+Tags of earlier notes are not part of the repository.
 
 ## Targets and results
 
-Figures are at the slow corner (SS, 0.63 V, 100 C) unless stated. The flow
-run is R11 (`runs/r11_chip_port_hold.rst`), built from the frozen RTL
-(bfe61e5) with the flow of commit 19f61a6, and its sign-off figures are in
-`runs/signoff.csv`.
+Figures are at the slow corner (SS, 0.63 V, 100 C) unless stated, and each
+was measured again on R12's database, from the run of `make signoff` in a
+clean clone of commit 5caf315 on 2026-12-23 (`runs/signoff.csv`).
 
-| target | specification | measured | run, commit | state |
+| target | specification | measured | run | state |
 |---|---|---|---|---|
-| first LLR after the last RE | at most 62 cycles | 54 cycles | bench `workload`, bfe61e5 | met |
-| lanes x drain cycles, full CORESET | at most 7,200 | 1 x 7,127 | bench `workload`, bfe61e5 | met |
-| bench runs on RTL and both netlists | all pass | 10 of 10; gatesim 20 of 20 | `signoff`, R11 | met |
-| coverage, lines and branches | at least 90% | 99.9%, 99.6% | `signoff`, R11 | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 18 of 20; the three power survivors caught by `check-power-rules` | `signoff` 1.6d, R11 | open (`tool:`) |
-| cells | about 48,000 (limit 1.5 x 96,000 synthesized) | 96,570 synthesized, 100,641 in the final database | `signoff`, `check-vt`, R11 | above the estimate |
-| die area | at most 74,437 um2 | 74,437 um2 (342.90 x 217.08 um) | `signoff` goals, R11 | met |
-| setup at 1105.92 MHz, routed | closed | +4.6 ps worst over both modes and corners | `signoff`, R11, 19f61a6 | met |
-| hold, SS and FF | closed | +5.2 ps worst over both modes and corners | `signoff`, R11, 19f61a6 | met |
-| slew | Liberty limit 0.32 ns | no pin over the limit | `signoff` electrical, R11 | met |
-| clock insertion delay | at most 350 ps | 303.6 ps routed with SPEF | `check-clock`, R11 | met |
-| clock skew | at most 80 ps | 68.6 ps routed with SPEF | `check-clock`, R11 | met |
-| port-register skew, clock slew | 5% of the period, 60 ps at TT | 26.4 ps at SS (31.2 ps at FF), 38.2 ps at TT | `signoff` clocks, R11 | met |
-| ports against a chip clock at 350 ps | met at SS and FF | setup +6.1 ps at SS, hold +6.8 ps at FF | `check-ports`, R11 | met |
-| hold buffers | under 10% of cell area | 1.24% | `check-hold-buffers`, R11 | met |
-| SLVT share | at most 28% of cells | 22.2% | `check-vt`, R11 | met |
-| static IR drop | at most 3% per rail | 2.20% VDD (13.9 mV), 1.59% VSS | `signoff` ir, R11 | met |
-| utilization at floorplan | 52%, about 1.6:1 | 52.4%, core 340.74 x 214.92 um (1.585:1) | `check-utilization`, R11 | met |
-| routing | no overflow, no marker | 6 of 6 items passed; 0 router markers | `signoff` routing, R11 | met |
-| DRC and LVS | clean | clean (SRAMs as black boxes) | `signoff`, R11 | met |
-| workload power | not specified | 169.0 mW at SS | `signoff` power, R11 | estimate (typical SRAM views) |
+| first LLR after the last RE | at most 62 cycles | 54 cycles | bench `workload`, R12 | met |
+| lanes x drain cycles, full CORESET | at most 7,200 | 1 x 7,127 | bench `workload`, R12 | met |
+| LLR range | -31 to 31 | every byte of every beat within it; the `extremes` run at +31 3,145 times and at -31 3,212 times | bench, R12 | met |
+| typical LLR at the reset offset | about 8 to 16 | 31.0, every LLR at the bound | model level test | missed (listed) |
+| bench runs on RTL and both netlists | all pass | 10 of 10; gatesim 20 of 20 | `signoff`, R12 | met |
+| coverage, lines and branches | at least 90% | 99.9%, 99.6% | `signoff`, R12 | met |
+| mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 17 of 20; the three power survivors caught by `check-power-rules` and by the faults check | `signoff`, R12 | open (`tool:`) |
+| equivalence with the new RTL | proved | 10,650 registers, 69 outputs, 2,546 macro inputs | `signoff` equiv, R12 | met |
+| frozen start | ports, pins, order, outline, tree, placement | 0 changes; 39 cells added, 31 removed (listed), 0 moved or resized, 123 nets rerouted | `signoff` frozen, R12 | met |
+| cells | about 48,000 (limit 1.5 x 96,000 synthesized) | 96,546 synthesized, 100,649 in the final database | `signoff`, `check-vt`, R12 | above the estimate |
+| die area | at most 74,437 um2 | 74,437 um2 (342.90 x 217.08 um) | `signoff` goals, R12 | met |
+| setup at 1105.92 MHz, func | closed | +4.6 ps SS, +140.9 ps TT, +213.2 ps FF | `signoff`, R12 | met |
+| setup, shift | closed | +194.1 ps SS, +384.3 ps TT, +492.0 ps FF | `signoff`, R12 | met |
+| hold, func and shift | closed | +12.0 ps SS, +10.5 ps TT, +5.2 ps FF | `signoff`, R12 | met |
+| slew | Liberty limit 0.32 ns | no pin over, worst 0.318 ns | `signoff` electrical, R12 | met |
+| clock insertion delay | at most 350 ps | 303.6 ps routed with SPEF | `check-clock`, R12 | met |
+| clock skew | at most 80 ps | 68.6 ps routed with SPEF | `check-clock`, R12 | met |
+| port-register skew, clock slew | 5% of the period, 60 ps at TT | 26.4 ps SS, 29.0 ps TT, 31.2 ps FF; 38.2 ps at TT | `signoff` clocks, R12 | met |
+| ports against a chip clock at 350 ps | met at SS and FF | setup +6.1 ps at SS, hold +6.8 ps at FF | `check-ports`, R12 | met |
+| hold buffers | under 10% of cell area | 1.24% | `check-hold-buffers`, R12 | met |
+| SLVT share | at most 28% of cells | 22.2% | `check-vt`, R12 | met |
+| static IR drop | at most 3% per rail | 2.20% VDD (13.9 mV), 1.59% VSS | `signoff` ir, R12 | met |
+| utilization at floorplan | 52%, about 1.6:1 | 52.4%, core 340.74 x 214.92 um (1.585:1) | `check-utilization`, R12 | met |
+| routing | no overflow, no marker | 6 of 6 items passed; 0 router markers; 749,293 um of wire | `signoff` routing, R12 | met |
+| DRC and LVS | clean | clean (SRAMs as black boxes) | `signoff`, R12 | met |
+| workload power | not specified | 169.0 mW at SS, of which 144.4 mW macros | `signoff` power, R12 | estimate (typical SRAM views) |
 
-`make signoff` ran on R11's database from a clean clone of commit 19f61a6
-on 2026-12-22 in 35.5 minutes, with the flow's results already built (R11
-had built them from an empty folder with `make gds`): the hand-off views,
-the own checks (all passed, and every damaged input failed as it must) and
-`signoff --record`, SIGNOFF OPEN with 26 checks passed and mutants open.
-`signoff run signoff/langkawi_pdcch.toml --release` then ran on the same
-clone and database (18.7 minutes): SIGNOFF FAIL, 27 passed, failed: mutants.
-Both are recorded in `runs/r11_chip_port_hold.rst`; R08's release build is
-in `runs/r08_closure.rst`.
+The release build ran in a clean clone of commit 8995054, with an empty
+build folder, which `make start` filled with release 1.1's closed database
+in 136 minutes (02:13 to 04:29 UTC). That database equals R11's: its DEF,
+netlist and SPEF are R11's line for line apart from their headers. The clone
+was then brought to commit 5caf315, where `make signoff` ran the
+synthesis of the new RTL, the ECO, the hand-off views, the own checks (all
+passed, and every damaged input failed as it must) and `signoff --record`
+in 64 minutes (05:29 to 06:33 UTC): SIGNOFF OPEN, 28 passed, mutants open.
+`signoff run signoff/langkawi_pdcch.toml --release` then ran in the same
+clone from 06:39 to 06:54 UTC (15 minutes): SIGNOFF FAIL, 29 checks passed
+and the mutant bar failed (76.7% against at least 85% at release), since the
+release bars let no item stand open. Both are recorded in
+`runs/r12_functional_eco.rst`.
 
 ## Tools
 
@@ -94,11 +118,12 @@ The project needs these tools of the machine image. CI installs only PyYAML
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants on the RTL and the power-rule check; the model's self-checks; the flow through placement; `signoff --early` on the placed database; the floorplan, utilization, threshold-voltage, scan and four-state checks, each also on its bad input |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages; each saves its database under `build/flow`, and a stage reruns when the content of its inputs changes |
-| `make close`, `make gds` | the closing repair on the routed database in two rounds (`flow/eco.tcl`, variants `eco` and `eco2`) and its final stage and GDS; sign-off, the hand-off views and the own checks read this variant |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages of this checkout's RTL; each saves its database under `build/flow`, and a stage reruns when the content of its inputs changes. The ECO takes only the synthesis, and CI the flow through placement |
+| `make start` | release 1.1's closed database, built from its commit's files in `build/release-1.1` |
+| `make eco`, `make gds` | the functional ECO of release 1.2 on that database (`flow/functional_eco.tcl`, variant `llr6`) and its final stage and GDS; sign-off, the hand-off views and the own checks read this variant |
 | `make place-repair` | the placed database with setup repaired, for the record of placed timing |
 | `make handoff` | GDS, LEF abstract, Liberty models at SS, TT and FF with the clock pin's insertion delay, netlist, SPEF, SDCs and scan chains in `build/flow/handoff` |
-| `make signoff` | the whole block from this checkout to GDS and the hand-off views, `signoff` on every configuration in `signoff/` (figures to `runs/signoff.csv`) and the project's own checks with their bad inputs; it takes hours and fails if any of them fails |
+| `make signoff` | the whole block from this checkout to GDS (release 1.1's database, then the ECO) and the hand-off views, `signoff` on every configuration in `signoff/` (figures to `runs/signoff.csv`) and the project's own checks with their bad inputs; it takes hours and fails if any of them fails |
 | `make check-*`, `make check-*-bad` | the project's own checks of targets that `signoff` does not measure, and each on a damaged input |
 | `make check-clock-grt`, `make clock-levels` | the clock tree with global-route parasitics, and its stage delays by level, for the run records |
 | `python3 model/gen_cases.py` | writes the bench cases in `tests/cases` again |
@@ -114,7 +139,7 @@ The project needs these tools of the machine image. CI installs only PyYAML
 | `model/`, `tests/` | reference model, case generator, cases, model self-checks, power-rule bench |
 | `tb/` | self-checking bench and our SRAM models |
 | `constraints/` | sign-off constraints by mode (`func.sdc`, `shift.sdc`) |
-| `flow/` | flow settings, floorplan, pins, power grid, scan, clock tree and closing repair |
+| `flow/` | flow settings, floorplan, pins, power grid, scan, clock tree and the functional ECO |
 | `scripts/` | the project's own checks and the hand-off views |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | records of the runs that decided something |
