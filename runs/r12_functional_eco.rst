@@ -44,6 +44,12 @@ That the rest is unchanged rests on the simulation here and on sign-off's
 equivalence check, which compares the ECO's netlist with the new synthesized
 netlist register by register.
 
+The comparison stops rather than write an empty or partial patch. Given the
+start's netlist twice, it printed ``no endpoint differs in function between
+the two netlists`` and exited with 1, and given a dump cut in a line, ``line
+9991 does not parse`` (both run by hand on this build's dumps). A register,
+clock gate or macro present in only one of the two netlists stops it too.
+
 Tries
 -----
 
