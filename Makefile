@@ -14,8 +14,8 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/base
 FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/langkawi_pdcch/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/langkawi_pdcch/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
-LLR6_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/llr6
-FINAL_RESULTS = $(LLR6_RESULTS)
+LLR3_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/llr3
+FINAL_RESULTS = $(LLR3_RESULTS)
 
 # The platform config overwrites DONT_USE_CELLS, so the full list goes on the command line. DFFHQx4 has
 # no scan twin, and barring it makes synthesis map every register to DFFHQN.
@@ -36,7 +36,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
-eco: $(LLR6_RESULTS)/6_final.odb
+eco: $(LLR3_RESULTS)/6_final.odb
 gds final-gds: $(FINAL_RESULTS)/6_final.gds
 
 flow-vars:
@@ -87,15 +87,23 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.st
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-# RELEASE 1.1
-# Release 1.1 is the functional ECO's start. Its files are taken from its commit into a folder of their
-# own, and its make builds the routed database after the closing repair there, as it did for R11.
-# The sub-make gets a clean environment, so that no variable of this make reaches it.
-START_COMMIT = 19f61a64eaa67fb05c0457f05dd1439e07fdd457
-START_HOME = build/release-1.1
+# RELEASE 1.2
+# Release 1.2 is the functional ECO's start. Its files are taken from its commit into a folder of their
+# own, and its make builds its routed and closed database there as it did for R12: release 1.1's
+# database from that release's commit, then release 1.2's functional ECO on it. Release 1.2's make takes
+# release 1.1's files by git archive, which finds no repository in a folder taken from a commit, so this
+# make puts them in place first, where release 1.2's make looks for them. Each sub-make gets a clean
+# environment, so that no variable of this make reaches it.
+START_COMMIT = 5caf315b8943d01a1f484eb3f51543e016b6cc20
+START_HOME = build/release-1.2
 START_WORK = $(START_HOME)/build/flow
 START_BASE = $(START_WORK)/results/asap7/langkawi_pdcch/base
-START_RESULTS = $(START_WORK)/results/asap7/langkawi_pdcch/eco2
+START_RESULTS = $(START_WORK)/results/asap7/langkawi_pdcch/llr6
+# Release 1.1, whose floorplan and scan chains releases 1.2 and 1.3 keep
+ORIGIN_COMMIT = 19f61a64eaa67fb05c0457f05dd1439e07fdd457
+ORIGIN_HOME = $(START_HOME)/build/release-1.1
+ORIGIN_WORK = $(ORIGIN_HOME)/build/flow
+ORIGIN_BASE = $(ORIGIN_WORK)/results/asap7/langkawi_pdcch/base
 
 .PHONY: start
 
@@ -103,52 +111,58 @@ start: $(START_RESULTS)/6_final.odb
 
 $(START_HOME)/commit:
 	rm -rf $(START_HOME)
-	mkdir -p $(START_HOME)
+	mkdir -p $(START_HOME) $(ORIGIN_HOME)
 	git archive $(START_COMMIT) | tar -x -C $(START_HOME)
+	git archive $(ORIGIN_COMMIT) | tar -x -C $(ORIGIN_HOME)
+	echo $(ORIGIN_COMMIT) > $(ORIGIN_HOME)/commit
 	echo $(START_COMMIT) > $@
 
 $(START_RESULTS)/6_final.odb: $(START_HOME)/commit FORCE
 	test "$$(cat $(START_HOME)/commit)" = $(START_COMMIT)
-	cd $(START_HOME) && env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS FLOW_HOME=$(FLOW_HOME) $(MAKE) --no-print-directory close
+	test "$$(cat $(ORIGIN_HOME)/commit)" = $(ORIGIN_COMMIT)
+	cd $(START_HOME) && env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS FLOW_HOME=$(FLOW_HOME) $(MAKE) --no-print-directory start eco
 
 # FUNCTIONAL ECO
-# Release 1.2 changes the LLRs' saturation and LLR_SCALE's reset value on release 1.1's routed and
-# closed database, which keeps its outline, pins, clock tree and placement. The stage compares the
-# start's synthesized netlist with the new RTL's, puts the new gates of each changed endpoint beside
-# it, reroutes what changed, and times and mends it on parasitics extracted in the same session. It is
-# a variant of its own, whose final stage extracts it, writes its DEF and netlist and streams its GDS.
-LLR6_ORFS = $(ORFS) FLOW_VARIANT=llr6
-LLR6_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/llr6
-LLR6_WORK = $(FLOW_WORK)/llr6
+# Release 1.3 corrects release 1.2's reset value of LLR_SCALE's offset on release 1.2's routed and
+# closed database, which keeps its outline, pins, clock tree and placement, and adds a field of spare
+# cells for later metal-only changes. The stage compares the start's synthesized netlist with the new
+# RTL's, puts the new gates of each changed endpoint beside it, places the spare field in free sites,
+# reroutes what changed, and times and mends it on parasitics extracted in the same session. It is a
+# variant of its own, whose final stage extracts it, writes its DEF and netlist and streams its GDS.
+LLR3_ORFS = $(ORFS) FLOW_VARIANT=llr3
+LLR3_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/llr3
+LLR3_WORK = $(FLOW_WORK)/llr3
 
-STAGE_FILES_llr6 = flow/functional_eco.tcl flow/eco_dump.tcl flow/eco_patch.py flow/eco_extract.tcl
+STAGE_FILES_llr3 = flow/functional_eco.tcl flow/eco_dump.tcl flow/eco_patch.py flow/eco_extract.tcl flow/spare_cells.tcl
 
-$(LLR6_RESULTS)/6_1_fill.odb: $(START_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/llr6.stamp
-	mkdir -p $(LLR6_RESULTS) $(LLR6_REPORTS)
+$(LLR3_RESULTS)/6_1_fill.odb: $(START_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/llr3.stamp
+	mkdir -p $(LLR3_RESULTS) $(LLR3_REPORTS)
 	ECO_START_DB=$(abspath $(START_RESULTS)/6_final.odb) \
 	ECO_START_SDC=$(abspath $(START_RESULTS)/6_final.sdc) \
 	ECO_START_SPEF=$(abspath $(START_RESULTS)/6_final.spef) \
 	ECO_START_NETLIST=$(abspath $(START_BASE)/1_2_yosys.v) \
 	ECO_NEW_NETLIST=$(abspath $(FLOW_RESULTS)/1_2_yosys.v) \
-	ECO_WORK=$(abspath $(LLR6_WORK)) \
+	ECO_WORK=$(abspath $(LLR3_WORK)) \
 	ECO_DB=$(abspath $@) \
-	ECO_DRC=$(abspath $(LLR6_REPORTS)/6_0_eco_drc.rpt) \
-	ECO_PREFIX=llr6 \
-	$(LLR6_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	cp $(START_RESULTS)/6_final.sdc $(LLR6_RESULTS)/6_1_fill.sdc
+	ECO_DRC=$(abspath $(LLR3_REPORTS)/6_0_eco_drc.rpt) \
+	ECO_PREFIX=llr3 \
+	ECO_SPARES=$(CURDIR)/flow/spare_cells.tcl \
+	$(LLR3_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(START_RESULTS)/6_final.sdc $(LLR3_RESULTS)/6_1_fill.sdc
 
-$(LLR6_RESULTS)/6_final.odb: $(LLR6_RESULTS)/6_1_fill.odb
-	cp $(LLR6_RESULTS)/6_1_fill.sdc $(LLR6_RESULTS)/6_final.sdc
-	$(LLR6_ORFS) do-6_report
+$(LLR3_RESULTS)/6_final.odb: $(LLR3_RESULTS)/6_1_fill.odb
+	cp $(LLR3_RESULTS)/6_1_fill.sdc $(LLR3_RESULTS)/6_final.sdc
+	$(LLR3_ORFS) do-6_report
 
-$(LLR6_RESULTS)/6_final.gds: $(LLR6_RESULTS)/6_final.odb
-	$(LLR6_ORFS) do-gds
+$(LLR3_RESULTS)/6_final.gds: $(LLR3_RESULTS)/6_final.odb
+	$(LLR3_ORFS) do-gds
 
 # HAND-OFF VIEWS
-# The ECO keeps release 1.1's floorplan and scan chains, so the views and the checks of the final
-# database take them from the start.
-HANDOFF_FLOORPLAN = $(START_WORK)/floorplan.json
-HANDOFF_SCAN_CHAINS = $(START_WORK)/scan_chains.json
+# The ECOs keep release 1.1's floorplan and scan chains, so the views and the checks of the final
+# database take them from there. The spare cells' list is written from the final database.
+HANDOFF_FLOORPLAN = $(ORIGIN_WORK)/floorplan.json
+HANDOFF_SCAN_CHAINS = $(ORIGIN_WORK)/scan_chains.json
+SPARE_PREFIX = spare_
 include scripts/handoff.mk
 
 # The placed database as sign-off reads it before routing.

@@ -8,8 +8,8 @@ CHECK_LATEST_DB = $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb $(FLOW_RES
 CHECK_SPEF = $(if $(filter %/6_final.odb,$(CHECK_TREE_DB)),$(wildcard $(FINAL_RESULTS)/6_final.spef))
 # The final database keeps the start's floorplan and chains. Before it exists, the checks read the
 # flow's own placement, as in CI.
-CHECK_FLOORPLAN_DB = $(if $(wildcard $(FINAL_RESULTS)/6_final.odb),$(START_BASE),$(FLOW_RESULTS))/2_floorplan.odb
-CHECK_SCAN_CHAINS = $(if $(filter $(FINAL_RESULTS)/%,$(CHECK_LATEST_DB)),$(START_WORK),$(FLOW_WORK))/scan_chains.json
+CHECK_FLOORPLAN_DB = $(if $(wildcard $(FINAL_RESULTS)/6_final.odb),$(ORIGIN_BASE),$(FLOW_RESULTS))/2_floorplan.odb
+CHECK_SCAN_CHAINS = $(if $(filter $(FINAL_RESULTS)/%,$(CHECK_LATEST_DB)),$(ORIGIN_WORK),$(FLOW_WORK))/scan_chains.json
 
 CHECK_CLOCK = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl CLOCK_DB=$(CHECK_TREE_DB) CLOCK_SPEF=$(CHECK_SPEF) \
 	$(OPENROAD) -threads 8 -exit -no_splash scripts/check_clock.tcl
