@@ -164,7 +164,7 @@ addr     name        access  reset      fields
                                         block of carrier PRB 0
 0x05     LOOP_GAIN   RW      0x1000     [15:0] kp, [31:16] ki, unsigned, value / 2**15
                              6000
-0x06     LLR_SCALE   RW      0x39       [5:0] offset, signed (reset -7)
+0x06     LLR_SCALE   RW      0x3D       [5:0] offset, signed (reset -3)
 0x08+i   BITMAPi     RW      0          i = 0 to 8, bit b is carrier PRB 32 i + b;
                                         bits of PRB 264 and above read 0
 0x20     FREQ        RW      0          [15:0] loop frequency f, signed, 2**-16 turn

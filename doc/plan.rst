@@ -295,11 +295,11 @@ with the same value. A shift of 48 or more gives the same result as a shift of
 47. The LLR of the real part comes first, then the imaginary part. A positive
 LLR favours bit 0.
 
-The reset offset of -7 is meant to give an LLR magnitude of about 8 to 16 for
-a clean three-symbol occasion, the share of the range that 32 to 64 had with
-8-bit LLRs. It does not, because a lower offset gives larger LLRs. In the
-reference model every LLR of such an occasion lies at the bound at -7, and the
-intended level is reached at -3 (verification notes, Known misses).
+The reset offset of -3 gives a clean three-symbol occasion an LLR magnitude of
+about 8 to 16, the share of the range that 32 to 64 had with 8-bit LLRs (9.0 in
+the reference model). Release 1.2 reset it to -7, which puts every LLR of such
+an occasion at the bound, since a lower offset gives larger LLRs; release 1.3
+corrects that erratum.
 
 Memories
 --------

@@ -21,9 +21,9 @@ PROMPT_BIT = 67
 STATUS_CHECKED = 0xFFFFFFEF     # every bit but sequence ready
 STATUS_IN_DRAIN = 0xFF00FFE8    # state and count move with the drain
 
-# The reset LLR_SCALE offset of -7 puts every LLR of a clean occasion at the bound of 31, where only its
-# sign is checked. An occasion that sets no offset of its own is therefore run at -3, which gives LLRs
-# of about 8 to 16.
+# An occasion that needs no particular LLR_SCALE offset runs at -3, the reset value, which gives LLRs of
+# about 8 to 16. Such occasions write it, so that a wrong reset value shows only where a case relies on
+# it: the workload case never writes LLR_SCALE, and its occasions run at the reset value.
 CASE_OFFSET = -3
 
 
@@ -86,9 +86,12 @@ class CaseBuilder:
         self.write_count += 1
         self.reset_guard = False
 
-    def program(self, registers):
+    def program(self, registers, reset_scale=False):
+        if reset_scale and registers[lm.LLR_SCALE] != lm.STAGED_RESET[lm.LLR_SCALE]:
+            raise ValueError("an occasion left at the reset LLR_SCALE must take its reset value")
         for addr in sorted(registers):
-            self.write(addr, registers[addr])
+            if not (reset_scale and addr == lm.LLR_SCALE):
+                self.write(addr, registers[addr])
 
     def arm(self):
         self.write(lm.CTRL, 1)
@@ -266,14 +269,14 @@ def case_workload(b):
     first_symbols = occasion(b, first, channel, [(3, 5), (3, 4), (4, 5)], level, 25.0, 0.11, drift)
     second_symbols = occasion(b, second, channel, [(2, 5), (3, 5), (3, 6)], level, 25.0, 0.37, drift)
 
-    b.program(first)
+    b.program(first, reset_scale=True)
     b.arm()
     b.idle(ARM_LEAD_CYCLES)
     stream = entries(first_symbols)
     b.send(stream[:24])
     b.re_wait()
     b.send(stream[24:])
-    b.program(second)
+    b.program(second, reset_scale=True)
     b.arm()
     b.re_wait()
     b.llr_wait()
@@ -291,7 +294,8 @@ def case_workload(b):
     b.note("25 dB SNR, a common phase drift of 0.004 turn per symbol and port exponents that differ.")
     b.note("The second occasion is programmed and armed while the first is receiving, and its first RE")
     b.note("follows the first occasion's last beat. STATUS and the loop registers are read after each.")
-    b.note("Mean LLR magnitude at LLR_SCALE offset %d: %.1f." % (CASE_OFFSET, mean_magnitude(b.model.late.beats)))
+    b.note("LLR_SCALE is never written, so both occasions run at its reset offset of %d." % CASE_OFFSET)
+    b.note("Mean LLR magnitude at that offset: %.1f." % mean_magnitude(b.model.late.beats))
 
 
 def case_stalls(b):

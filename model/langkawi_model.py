@@ -99,7 +99,7 @@ ABS_PHASE = 0x21
 THETA = 0x22
 PHI = 0x23
 
-STAGED_RESET = {OCC_CFG: 0x1, SCRAMBLE: 0, CARRIER: 0x108, LOOP_GAIN: 0x10006000, LLR_SCALE: 0x39}
+STAGED_RESET = {OCC_CFG: 0x1, SCRAMBLE: 0, CARRIER: 0x108, LOOP_GAIN: 0x10006000, LLR_SCALE: 0x3D}
 STAGED_MASK = {OCC_CFG: 0x7FF3, SCRAMBLE: 0xFFFF, CARRIER: 0x0FFF01FF, LOOP_GAIN: 0xFFFFFFFF, LLR_SCALE: 0x3F}
 for _word in range(9):
     STAGED_RESET[BITMAP + _word] = 0
@@ -136,7 +136,7 @@ class Config:
 
 
 def config_registers(symbols=1, start=0, slot=0, nid=0, prbs=MAX_PRBS, crb_start=0, kp=0x6000, ki=0x1000,
-                     offset=-7, coreset=(), raw_bitmap=None):
+                     offset=-3, coreset=(), raw_bitmap=None):
     registers = {
         OCC_CFG: (symbols & 0x3) | ((start & 0xF) << 4) | ((slot & 0x7F) << 8),
         SCRAMBLE: nid & 0xFFFF,

@@ -44,11 +44,11 @@ class Registers(unittest.TestCase):
     def test_reset_values(self):
         block = lm.Block()
         expected = {lm.CTRL: 0, lm.STATUS: 0, lm.OCC_CFG: 0x1, lm.SCRAMBLE: 0, lm.CARRIER: 0x108,
-                    lm.LOOP_GAIN: 0x10006000, lm.LLR_SCALE: 0x39, lm.FREQ: 0, lm.ABS_PHASE: 0, lm.THETA: 0,
+                    lm.LOOP_GAIN: 0x10006000, lm.LLR_SCALE: 0x3D, lm.FREQ: 0, lm.ABS_PHASE: 0, lm.THETA: 0,
                     lm.PHI: 0, 0x07: 0, 0x24: 0, 0xFF: 0}
         for addr, value in expected.items():
             self.assertEqual(block.raw_read(addr), value, "address 0x%02x" % addr)
-        self.assertEqual(lm.Config(block.staged).offset, -7)
+        self.assertEqual(lm.Config(block.staged).offset, -3)
 
     def test_field_masks(self):
         block = lm.Block()

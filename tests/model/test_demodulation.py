@@ -54,12 +54,12 @@ class Demodulation(unittest.TestCase):
         occasion, sent = run_occasion(21, 0.14, kp=0, ki=0, **fields)
         self.assertGreater(bit_errors(sent, occasion.llrs), 100)
 
-    # A known miss: the reset offset of -7 puts every LLR of a clean occasion at the bound, and the
-    # level asked for comes at -3. The test runs on every model check and must keep failing until the
-    # reset value is settled, since an unexpected pass fails the suite.
-    @unittest.expectedFailure
+    # At the reset offset a clean occasion's LLRs have the level that the specification asks for, well
+    # clear of the bound.
     def test_llr_level_at_reset_scale(self):
-        occasion, _ = run_occasion(4, 0.004, snr_db=35.0, symbols=3, slot=2, nid=9, coreset=range(264))
+        reset_offset = lm.signed(lm.STAGED_RESET[lm.LLR_SCALE], 6)
+        occasion, _ = run_occasion(4, 0.004, snr_db=35.0, symbols=3, slot=2, nid=9, coreset=range(264),
+                                   offset=reset_offset)
         magnitudes = [abs(value) for symbol in occasion.llrs for pair in symbol for value in pair]
         mean = sum(magnitudes) / len(magnitudes)
         self.assertTrue(8 <= mean <= 16, "mean LLR magnitude %.1f" % mean)
