@@ -139,7 +139,7 @@ module ctrl_regs
       crb_s <= 12'd0;
       kp_s <= 16'h6000;
       ki_s <= 16'h1000;
-      offset_s <= 6'h39;
+      offset_s <= 6'h3d;
       bitmap_s <= '0;
     end else if (write_access) begin
       case (core_addr)
@@ -333,7 +333,7 @@ module ctrl_regs
       act_crb <= 12'd0;
       act_kp <= 16'h6000;
       act_ki <= 16'h1000;
-      act_offset <= 6'h39;
+      act_offset <= 6'h3d;
       act_bitmap <= '0;
       act_prbs <= 9'd0;
     end else if (occ_start) begin
