@@ -29,6 +29,7 @@ module langkawi_pdcch_tb;
   localparam logic [7:0] OP_RE_WAIT = 8'h04;
   localparam logic [7:0] OP_LLR_WAIT = 8'h05;
   localparam logic [7:0] OP_IDLE = 8'h06;
+  localparam logic [7:0] ADDR_LLR_SCALE = 8'h06;     // register map (interface notes)
   localparam logic [7:0] OP_CORE_RESET = 8'h07;
   localparam logic [7:0] OP_HOST_RESET = 8'h08;
   localparam logic [7:0] OP_FIRST_REG = 8'h09;
@@ -328,6 +329,9 @@ module langkawi_pdcch_tb;
   int drain_worst = -1;
   int upper_bound_llrs = 0;                        // LLRs taken at +31
   int lower_bound_llrs = 0;                        // LLRs taken at -31
+  longint llr_magnitude_sum = 0;                   // over the valid LLRs of every beat taken
+  longint llr_total = 0;
+  bit scale_written = 1'b0;                        // a command wrote LLR_SCALE
 
   function automatic int next_expected();
     int index = expected_index;
@@ -420,6 +424,11 @@ module langkawi_pdcch_tb;
             upper_bound_llrs++;
           if (llr == -LLR_LIMIT)
             lower_bound_llrs++;
+          // a half beat carries two LLRs
+          if (lane < (beat[33] ? 2 : 4)) begin
+            llr_magnitude_sum += llr < 0 ? -llr : llr;
+            llr_total++;
+          end
         end
 
         if (beat != want[33:0])
@@ -529,6 +538,8 @@ module langkawi_pdcch_tb;
     #(DRIVE_DELAY_NS);
     reg_write = word[127:120] == OP_REG_WRITE;
     reg_addr = word[39:32];
+    if (reg_write && reg_addr == ADDR_LLR_SCALE)
+      scale_written = 1'b1;
     reg_wdata = word[127:120] == OP_REG_WRITE ? word[31:0] : $urandom;
     reg_req = 1'b1;
   endtask
@@ -645,6 +656,21 @@ module langkawi_pdcch_tb;
     if (test_name == "workload" && (first_llr_worst < 0 || drain_worst < 0))
       fail("the workload run measured no full occasion with llr_ready held high");
     $display("LLRs at the bounds: %0d at %0d, %0d at -%0d", upper_bound_llrs, LLR_LIMIT, lower_bound_llrs, LLR_LIMIT);
+    if (llr_total > 0 && scale_written)
+      $display("Mean LLR magnitude %0.2f over %0d LLRs, with LLR_SCALE written by the run",
+               real'(llr_magnitude_sum) / real'(llr_total), llr_total);
+    else if (llr_total > 0)
+      $display("Mean LLR magnitude %0.2f over %0d LLRs, every occasion at the reset LLR_SCALE offset",
+               real'(llr_magnitude_sum) / real'(llr_total), llr_total);
+    // The workload run leaves LLR_SCALE at its reset value, so that its level is the reset value's
+    // (specification, Combining and LLRs: a typical LLR of about 8 to 16).
+    if (test_name == "workload") begin
+      if (scale_written)
+        fail("the workload run wrote LLR_SCALE, which it must leave at its reset value");
+      else if (llr_total == 0 || real'(llr_magnitude_sum) < 8.0 * real'(llr_total) ||
+               real'(llr_magnitude_sum) > 16.0 * real'(llr_total))
+        fail($sformatf("the workload run's mean LLR magnitude at the reset LLR_SCALE offset lies outside 8 to 16"));
+    end
     if (test_name == "extremes" && (upper_bound_llrs == 0 || lower_bound_llrs == 0))
       fail($sformatf("the extremes run took no LLR at %0d or none at -%0d", LLR_LIMIT, LLR_LIMIT));
     if (first_llr_worst >= 0)
