@@ -133,6 +133,11 @@ LLR3_ORFS = $(ORFS) FLOW_VARIANT=llr3
 LLR3_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/llr3
 LLR3_WORK = $(FLOW_WORK)/llr3
 
+# SPARE_PREFIX = spare_ adds the spare field (flow/spare_cells.tcl), every spare's name starting with it.
+# Release 1.3 is built without it: on R13's tries the router left 91 to 94 markers between the spares'
+# tie nets and start nets (runs/r13_erratum_eco.rst).
+SPARE_PREFIX =
+
 STAGE_FILES_llr3 = flow/functional_eco.tcl flow/eco_dump.tcl flow/eco_patch.py flow/eco_extract.tcl flow/spare_cells.tcl
 
 $(LLR3_RESULTS)/6_1_fill.odb: $(START_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/llr3.stamp
@@ -146,7 +151,7 @@ $(LLR3_RESULTS)/6_1_fill.odb: $(START_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_y
 	ECO_DB=$(abspath $@) \
 	ECO_DRC=$(abspath $(LLR3_REPORTS)/6_0_eco_drc.rpt) \
 	ECO_PREFIX=llr3 \
-	ECO_SPARES=$(CURDIR)/flow/spare_cells.tcl \
+	ECO_SPARE_PREFIX=$(SPARE_PREFIX) \
 	$(LLR3_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	cp $(START_RESULTS)/6_final.sdc $(LLR3_RESULTS)/6_1_fill.sdc
 
@@ -162,7 +167,6 @@ $(LLR3_RESULTS)/6_final.gds: $(LLR3_RESULTS)/6_final.odb
 # database take them from there. The spare cells' list is written from the final database.
 HANDOFF_FLOORPLAN = $(ORIGIN_WORK)/floorplan.json
 HANDOFF_SCAN_CHAINS = $(ORIGIN_WORK)/scan_chains.json
-SPARE_PREFIX = spare_
 include scripts/handoff.mk
 
 # The placed database as sign-off reads it before routing.
@@ -246,8 +250,8 @@ signoff: handoff
 
 # LAYOUT PICTURE
 # runs/layout.png is written by this target from the latest database, with the functional ECO's cells
-# marked when that is the ECO's.
+# (red) and the spare cells (cyan) marked when that is the ECO's.
 picture:
 	$(OPENROAD) -python -exit -no_splash scripts/layout_picture.py boxes $(CHECK_LATEST_DB) $(FLOW_WORK)/layout_boxes.txt \
-		$(if $(filter $(FINAL_RESULTS)/%,$(CHECK_LATEST_DB)),llr6_)
+		$(if $(filter $(FINAL_RESULTS)/%,$(CHECK_LATEST_DB)),llr3_ $(SPARE_PREFIX))
 	$(PYTHON_EXE) scripts/layout_picture.py draw $(FLOW_WORK)/layout_boxes.txt runs/layout.png

@@ -11,7 +11,14 @@ foreach path [list $::env(ECO_START_DB) $::env(ECO_START_SDC) $::env(ECO_START_S
   }
 }
 set work $::env(ECO_WORK)
+# The log that the flow writes of this session (RUN_LOG_NAME_STEM in the Makefile)
+set ::eco_log $::env(LOG_DIR)/6_0_eco.log
 set ::prefix $::env(ECO_PREFIX)
+# The spare field is placed only where ECO_SPARE_PREFIX names its cells (flow/spare_cells.tcl).
+set ::spare_prefix [expr {[info exists ::env(ECO_SPARE_PREFIX)] ? $::env(ECO_SPARE_PREFIX) : ""}]
+proc is_new {name} {
+  return [expr {[string match "${::prefix}*" $name] || ($::spare_prefix ne "" && [string match "${::spare_prefix}*" $name])}]
+}
 set prefix $::prefix
 file mkdir $work
 
@@ -341,8 +348,10 @@ close $handle
 
 # PLACEMENT
 # Each new gate starts beside its endpoints and moves to the mean place of the cells that it connects
-# to, repeated so that gates between new gates settle between their neighbours. It is then legalized
-# with every start cell locked.
+# to, repeated so that gates between new gates settle between their neighbours. On a net of the start
+# only the driver counts, since the new pin joins the wire there: on R13's third try the other loads of
+# a tapped net pulled a gate 56 um from its neighbours, and the new path missed setup by 184 ps. It is
+# then legalized with every start cell locked.
 set places [dict create]
 foreach instance $new_cells {
   if {[dict exists $anchors [$instance getName]]} {
@@ -358,7 +367,11 @@ for {set pass 0} {$pass < 20} {incr pass} {
     foreach iterm [$instance getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      foreach other [$net getITerms] {
+      set others [$net getITerms]
+      if {![string match "${::prefix}*" [$net getName]] && [$net getFirstOutput] ne "NULL"} {
+        set others [list [$net getFirstOutput]]
+      }
+      foreach other $others {
         set neighbour [$other getInst]
         if {$neighbour eq $instance} continue
         set name [$neighbour getName]
@@ -393,10 +406,14 @@ foreach instance $new_cells {
   $instance setPlacementStatus PLACED
 }
 
-proc legalize {} {
+# Only the cells whose names match the pattern move, by default the patch's.
+proc legalize {{movable ""}} {
+  if {$movable eq ""} {
+    set movable "$::prefix*"
+  }
   set locked {}
   foreach instance [[ord::get_db_block] getInsts] {
-    if {[$instance getPlacementStatus] eq "PLACED" && ![string match "$::prefix*" [$instance getName]]} {
+    if {[$instance getPlacementStatus] eq "PLACED" && ![string match $movable [$instance getName]]} {
       $instance setPlacementStatus LOCKED
       lappend locked $instance
     }
@@ -408,6 +425,11 @@ proc legalize {} {
   check_placement -verbose
 }
 legalize
+
+# The spare field, in the free sites that the patch left
+if {$::spare_prefix ne ""} {
+  source $flow_dir/spare_cells.tcl
+}
 
 # ROUTING
 # A net is rerouted when its pins changed or moved since the start, and again whenever a repair
@@ -425,20 +447,75 @@ proc route_changes {} {
   }
   puts "functional_eco.tcl: $rerouted nets with changed or moved pins unrouted"
   global_route -end_incremental
-  # The router can stop on a pin of an untouched net that lost its access point to a cell placed
-  # beside it (DRT-1231). Every signal wire is then taken up, the guides kept, and it runs once more.
-  if {[catch {detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-      -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} {
-      error $message
+  # Two things can keep the router from finishing. It can stop on a pin of an untouched net that has
+  # no access point in this session (DRT-1231): the wires of every net on that pin's cell are then taken
+  # up too, their guides kept. And it can end with markers between new wires and start nets that it
+  # does not take up: those start nets, as the marker report names them, are then taken up. Either way
+  # it runs again, up to five times in all; after that the stage stops. On R13's first tries the
+  # spares' tie nets met start nets in the channels between the macro columns: 91 markers stayed
+  # through 60 rounds, and a scan flop's D pin lost its access point. Release 1.2's stage took up every
+  # signal wire on DRT-1231 and routed the whole block again.
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {detailed_route -output_drc $::env(ECO_DRC) -drc_report_iter_step 5 \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
+    set taken_nets {}
+    if {$failed} {
+      # The error names only its number, and the pin stands in the session's log, which the flow
+      # writes as the session runs.
+      set found {}
+      if {[string match *DRT-1231* $message] && [file exists $::eco_log]} {
+        set handle [open $::eco_log]
+        set found [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} [read $handle]]
+        close $handle
+      }
+      if {[llength $found] < 3 || $attempt >= 5} {
+        error "functional_eco.tcl: detailed routing stopped (try $attempt): $message"
+      }
+      lassign [lrange $found end-2 end] - cell pin
+      set instance [$block findInst $cell]
+      if {$instance eq "NULL"} {
+        error "functional_eco.tcl: detailed routing stopped on $cell/$pin, which is not in the database: $message"
+      }
+      foreach iterm [$instance getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend taken_nets $net
+        }
+      }
+      set cause "$cell/$pin had no access point"
+    } else {
+      set handle [open $::env(ECO_DRC)]
+      set report [read $handle]
+      close $handle
+      set markers [regexp -all {violation type:} $report]
+      if {$markers == 0} {
+        break
+      }
+      if {$attempt >= 5} {
+        error "functional_eco.tcl: $markers routing markers left after try $attempt (see $::env(ECO_DRC))"
+      }
+      foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
+        if {[is_new $name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "functional_eco.tcl: routing marker on net $name, which is not in the database"
+        }
+        lappend taken_nets $net
+      }
+      if {[llength $taken_nets] == 0} {
+        error "functional_eco.tcl: $markers routing markers left on new nets only (see $::env(ECO_DRC))"
+      }
+      set cause "$markers markers left"
     }
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set taken 0
+    foreach net [lsort -unique $taken_nets] {
+      if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr taken
       }
     }
-    puts "functional_eco.tcl: a pin without access point stopped the router, routing every net again"
-    detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    puts "functional_eco.tcl: $cause (try $attempt), $taken start nets unrouted"
+    incr rerouted $taken
   }
   set ::routed_nets [dict create]
   foreach net [$block getNets] {
@@ -496,6 +573,8 @@ foreach line $lines {
 set hold_margin 5.0
 set setup_keep 40.0
 for {set round 1} {$round <= 3} {incr round} {
+  # Each round's routing ends the router's incremental mode, which the next edits need again.
+  global_route -start_incremental
   set changes 0
   set misses {}
   foreach name $changed_pins {
@@ -554,14 +633,14 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # FILL AND SUPPLIES
-# A filler comes back where it stood unless a new cell covers its place, and the gaps that are left in
-# the rows of the new cells get fillers under the ECO's prefix. filler_placement would fill every row
+# A filler comes back where it stood unless a new cell or a spare covers its place, and the gaps that
+# are left in the rows of the new cells and spares get fillers under the ECO's prefix. filler_placement would fill every row
 # again and rename every filler.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set taken [dict create]
 set new_rows [dict create]
 foreach instance [$block getInsts] {
-  if {![string match "${prefix}*" [$instance getName]]} continue
+  if {![is_new [$instance getName]]} continue
   set box [$instance getBBox]
   for {set x [$box xMin]} {$x < [$box xMax]} {incr x $site_width} {
     dict set taken "$x [$box yMin]" 1
@@ -600,9 +679,18 @@ foreach name $::env(FILL_CELLS) {
   }
 }
 set gap_masters [lsort -integer -decreasing -index 0 $gap_masters]
+# A standard cell stands in the row of its lower edge; only the macros are looked up row by row, since
+# the spares put new cells into hundreds of rows.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set occupied [dict create]
 foreach instance [$block getInsts] {
   set box [$instance getBBox]
+  if {[$box yMax] - [$box yMin] <= $row_height} {
+    if {[dict exists $new_rows [$box yMin]]} {
+      dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    continue
+  }
   dict for {y -} $new_rows {
     if {[$box yMin] <= $y && [$box yMax] > $y} {
       dict lappend occupied $y [list [$box xMin] [$box xMax]]

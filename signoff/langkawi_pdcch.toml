@@ -2,60 +2,33 @@ include = ["signoff/langkawi_pdcch.limits.toml", "signoff/ir_sources.toml"]
 design = "design.json"
 patience = 4
 
-# The flow's work folder, which -D flow=... moves for a build elsewhere, and that of release 1.1, the
+# The flow's work folder, which -D flow=... moves for a build elsewhere, and that of release 1.2, the
 # functional ECO's start.
 [vars]
 flow = "build/flow"
-start = "build/release-1.1/build/flow"
+start = "build/release-1.2/build/flow"
 
 # The database handed off is the functional ECO's (FINAL_RESULTS in the Makefile), and equivalence
 # compares it with the new RTL's synthesized netlist.
 [files]
 synth = "$flow/results/asap7/langkawi_pdcch/base/1_2_yosys.v"
-odb = "$flow/results/asap7/langkawi_pdcch/llr6/6_final.odb"
-gds = "$flow/results/asap7/langkawi_pdcch/llr6/6_final.gds"
+odb = "$flow/results/asap7/langkawi_pdcch/llr3/6_final.odb"
+gds = "$flow/results/asap7/langkawi_pdcch/llr3/6_final.gds"
 
 # FUNCTIONAL ECO
-# Release 1.2 changes the LLRs' saturation and LLR_SCALE's reset value on release 1.1's closed database.
+# Release 1.3 corrects LLR_SCALE's reset value on release 1.2's closed database.
 [frozen]
-start = "$start/results/asap7/langkawi_pdcch/eco2/6_final.odb"
+start = "$start/results/asap7/langkawi_pdcch/llr6/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The gates of the old saturation and reset logic that the ECO removed, as its stage lists them in
-# build/flow/llr6/removed.txt. Filler cells are not counted by the check.
+# The gates of the old reset logic of LLR_SCALE's offset that the ECO removed, as its stage lists them
+# in build/flow/llr3/removed.txt. Filler cells are not counted by the check.
 except = [
-  "_29935_",
-  "_29936_",
-  "_29937_",
-  "_32154_",
-  "_32156_",
-  "g_lane[0].u_comb_lane/_3099_",
-  "g_lane[0].u_comb_lane/_3101_",
-  "g_lane[0].u_comb_lane/_3102_",
-  "g_lane[0].u_comb_lane/_3103_",
-  "g_lane[0].u_comb_lane/_3104_",
-  "g_lane[0].u_comb_lane/_3108_",
-  "g_lane[0].u_comb_lane/_3109_",
-  "g_lane[0].u_comb_lane/_3112_",
-  "g_lane[0].u_comb_lane/_3115_",
-  "g_lane[0].u_comb_lane/_3118_",
-  "g_lane[0].u_comb_lane/_3121_",
-  "g_lane[0].u_comb_lane/_3128_",
-  "g_lane[0].u_comb_lane/_3130_",
-  "g_lane[0].u_comb_lane/_3131_",
-  "g_lane[0].u_comb_lane/_3132_",
-  "g_lane[0].u_comb_lane/_3133_",
-  "g_lane[0].u_comb_lane/_3137_",
-  "g_lane[0].u_comb_lane/_3138_",
-  "g_lane[0].u_comb_lane/_3141_",
-  "g_lane[0].u_comb_lane/_3144_",
-  "g_lane[0].u_comb_lane/_3147_",
-  "g_lane[0].u_comb_lane/_3150_",
-  "g_lane[0].u_comb_lane/_3378_",
-  "g_lane[0].u_comb_lane/_3379_",
-  "g_lane[0].u_comb_lane/_3381_",
-  "g_lane[0].u_comb_lane/_3382_"
+  "_29933_",
+  "_32152_",
+  "_29932_",
+  "_32151_"
 ]
-reason = "gates of the old LLR saturation and LLR_SCALE reset logic, removed by the functional ECO once their endpoints took the new logic"
+reason = "gates of the old LLR_SCALE reset logic, removed by the functional ECO once their endpoints took the new logic"
 
 [[mode]]
 name = "func"
