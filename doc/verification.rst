@@ -151,7 +151,9 @@ Runs
    * - ``+test=workload``
      - Two full occasions back to back (264-PRB carrier, every PRB in the
        CORESET, 3 symbols). Prints the three figures and gives the activity
-       for power.
+       for power. It never writes ``LLR_SCALE``, so both occasions run at the
+       reset offset, and it fails unless their mean LLR magnitude lies in 8
+       to 16 (specification, Combining and LLRs).
    * - ``+test=stalls +re_stall=30 +llr_stall=30 +seed=1``
      - A full occasion and a 2-symbol occasion under random ``re_valid`` gaps
        and ``llr_ready`` lows, the second queued behind the first drain.
@@ -192,13 +194,17 @@ Runs
        that the first access comes in the first host cycle after
        ``host_rst_n`` rises, with the core idle.
 
-Every occasion programs its own ``LLR_SCALE``. One that needs no particular
-offset is run at -3, which gives LLRs of about 8 to 16. At the reset offset of
--7 every LLR of these cases lay at 31 or -31 in the model, where the bench
-would compare only the signs and miss faults in the lane's arithmetic. The
-extremes run uses its own offsets (-32, -5 and 31). In the backtoback run the
-first of the two arms before occasion 3 programs -7, which the second arm must
-replace.
+Every occasion but the workload run's programs its own ``LLR_SCALE``. One that
+needs no particular offset is run at -3, the reset value, which gives LLRs of
+about 8 to 16; where every LLR lay at 31 or -31, the bench would compare only
+the signs and miss faults in the lane's arithmetic. The workload run writes no
+``LLR_SCALE`` at all, so that a wrong reset value shows in its beats and in its
+level. Every run prints the mean LLR magnitude of the beats that it took; on
+2026-12-23 the workload run printed ``Mean LLR magnitude 12.04 over 28512
+LLRs, every occasion at the reset LLR_SCALE offset``, and the model's note in
+``tests/cases/workload/about.txt`` gives 12.0. The extremes run uses its own
+offsets (-32, -5 and 31). In the backtoback run the first of the two arms
+before occasion 3 programs -7, which the second arm must replace.
 
 Checks at the ports
 -------------------
@@ -305,11 +311,13 @@ they check that
 * ``llr_scale`` gives 31 and -31 at the edges of rounding and of a negative
   shift, and over 20,000 random sums and shifts stays in -31 to 31 and takes
   every value in it,
-* the reset value of ``LLR_SCALE`` reads 0x39, an offset of -7,
+* the reset value of ``LLR_SCALE`` reads 0x3D, an offset of -3,
 * every LLR byte of every case lies in -31 to 31, and all 1,188 beats of the
   extremes run's full-CORESET occasion carry only 31 and -31,
 * a clean three-symbol occasion at the reset offset has a mean LLR magnitude
-  of 8 to 16 with no LLR at the bound (a known miss, below).
+  of 8 to 16 with no LLR at the bound (9.0 at -3). Release 1.2's reset value
+  of -7 gave 31.0, every LLR at the bound, and the test ran as an expected
+  failure until release 1.3 corrected the reset value.
 
 Checks on bad inputs
 --------------------
@@ -347,6 +355,17 @@ builds it, and the program was run from a folder holding the cases.
        equal to 31) and ``test_extremes_reach_both_bounds`` failed
    * - a copy of the model with the reset value 0x3B
      - ``test_reset_values`` failed (59 != 57 at address 0x06)
+   * - the RTL of release 1.2 (reset offset -7) with release 1.3's cases, all
+       runs
+     - ``+test=workload``: ``BENCH FAIL LLR beat 0 of occasion 0 (llr.hex line
+       1) at cycle 10502: got data 1fe11fe1 ..., expected data 10ef0ff0``;
+       both ``+test=registers`` runs: ``register 0x06 read 00000039, expected
+       0000003d``
+   * - model, cases and RTL all at -7, so that the beats agree and only the
+       level is wrong, run ``+test=workload``
+     - ``BENCH FAIL the workload run's mean LLR magnitude at the reset
+       LLR_SCALE offset lies outside 8 to 16``, after ``Mean LLR magnitude
+       31.00 over 28512 LLRs``
 
 Results
 -------
@@ -360,7 +379,7 @@ Results
      - run
    * - bench
      - all 10 runs pass. First LLR 54 cycles, drain 7,127 cycles, one lane.
-       The runs take 1.25 s of Verilator wall time together, against 40 s
+       The workload run's mean LLR magnitude at the reset offset is 12.04
      - ``signoff run signoff/langkawi_pdcch.toml --only bench,coverage``,
        signoff 1.6d, 2026-12-23
    * - coverage
@@ -376,22 +395,16 @@ Results
      - 17 of 20 caught, against 14. The survivors are the last three below
      - the same run
    * - model self-checks
-     - 44 of 45 tests pass, and the cases match their generator. The level
-       check at the reset offset fails
+     - 45 of 45 tests pass, the level test at the reset offset among them,
+       and the cases match their generator
      - ``make ci-model`` and ``python3 model/gen_cases.py --check``,
        2026-12-23
 
 Known misses
 ------------
 
-* ``test_llr_level_at_reset_scale`` fails. The reset offset of -7 was chosen
-  to keep a typical LLR at 8 to 16, but a lower offset gives larger LLRs. The
-  test's clean three-symbol occasion has a mean magnitude of 31.0 at -7, with
-  every LLR at the bound, and 9.0 at -3 with 16 at most. The level is a
-  statement of the specification (Combining and LLRs), so the test stays in
-  until the reset value or that statement changes. It is marked as an
-  expected failure, so that ``make ci-model`` reports it on every run without
-  stopping CI, and a pass would fail the suite as an unexpected success.
+None in the model or the bench. Release 1.2's miss, a mean LLR magnitude of
+31.0 at its reset offset of -7, is corrected in release 1.3 (offset -3).
 
 Not checked here
 ----------------

@@ -16,6 +16,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb", help="database after the clock tree, or the final one")
     parser.add_argument("--damage", help="Tcl script that edits the database in this session first")
+    parser.add_argument("--spares", metavar="PREFIX",
+                        help="name prefix of spare cells, whose area is counted apart and left out of the share judged")
     args = parser.parse_args()
 
     for path in filter(None, (args.odb, args.damage)):
@@ -33,6 +35,8 @@ def main():
           "the instances named hold<N>, standard cells leave out macros, taps and fillers")
 
     cells = 0.0
+    spare_area = 0.0
+    spare_count = 0
     hold = 0.0
     count = 0
     masters = {}
@@ -42,8 +46,12 @@ def main():
         if master.getType() in PHYSICAL:
             continue
         area = master.getWidth() * master.getHeight() / dbu / dbu
-        cells += area
         name = instance.getName()
+        if args.spares and name.startswith(args.spares):
+            spare_area += area
+            spare_count += 1
+            continue
+        cells += area
         tree = tree or name.startswith(("clkbuf_", "clk_root_buffer"))
         if HOLD_NAME.match(name):
             hold += area
@@ -59,6 +67,13 @@ def main():
     print(f"hold buffers {count}, {hold:.1f} um2 of {cells:.1f} um2 of standard cells ({100 * share:.2f}%)")
     if summary:
         print(f"masters: {summary}")
+    if args.spares:
+        if spare_count == 0:
+            print(f"FAIL hold buffers: no cell's name begins with {args.spares}, the spare cells' prefix")
+            sys.exit(1)
+        print(f"spare cells {args.spares}*: {spare_count} cells, {spare_area:.1f} um2; with them the hold buffers "
+              f"would be {100 * hold / (cells + spare_area):.2f}% of {cells + spare_area:.1f} um2; the share judged "
+              "leaves them out")
     if others:
         print(f"FAIL hold buffers: hold repair instances that are not buffers: {', '.join(others)}")
         sys.exit(1)

@@ -202,6 +202,135 @@ def clock_tree_path(pin, kind, name):
     raise ViewError(f"{name}: clk has no {kind} rise arc")
 
 
+# SPARE CELLS
+# The hand-off list must name every spare cell of the final DEF, each with its cell, place and
+# orientation, fixed in place; each spare's inputs lie on its own group's tie-low net and its output
+# on none. Pin directions come from the kit's cell LEFs.
+SPARE_LIST = f"{DESIGN}_spare_cells.csv"
+SPARE_COLUMNS = ["instance", "cell", "x_um", "y_um", "orientation", "group"]
+
+
+def cell_directions(lef_folder):
+    directions = {}
+    names = sorted(name for name in os.listdir(lef_folder) if re.match(r"asap7sc7p5t_28_\w+_1x_\w+\.lef$", name))
+    if not names:
+        raise ViewError(f"no cell LEF of the kit in {lef_folder}")
+    for name in names:
+        macro = pin = None
+        with open(os.path.join(lef_folder, name)) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                    directions[macro] = {}
+                elif len(words) >= 2 and words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif len(words) >= 2 and words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1]
+                elif len(words) == 2 and words[0] == "END" and words[1] == pin:
+                    pin = None
+    return directions
+
+
+def def_spares(path, prefix):
+    """Components and net pins of the spare cells in a DEF."""
+    components = {}
+    pins = {}
+    section = None
+    units = None
+    statement = ""
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS" and words[1:3] == ["DISTANCE", "MICRONS"]:
+                units = float(words[3])
+            elif words[0] in ("COMPONENTS", "NETS") and len(words) == 3:
+                section = words[0]
+                statement = ""
+            elif words[0] == "END" and len(words) == 2 and words[1] == section:
+                section = None
+            elif section == "COMPONENTS":
+                statement += " " + line.strip()
+                if not statement.rstrip().endswith(";"):
+                    continue
+                parts = statement.split()
+                statement = ""
+                if len(parts) < 3 or parts[0] != "-":
+                    raise ViewError(f"{os.path.basename(path)} line {number} does not parse: {line.strip()}")
+                if not parts[1].startswith(prefix):
+                    continue
+                match = re.search(r"\+ (PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", " ".join(parts))
+                if match is None or units is None:
+                    raise ViewError(f"spare {parts[1]} has no place in {os.path.basename(path)} (line {number})")
+                components[parts[1]] = (parts[2], match.group(1), int(match.group(2)) / units,
+                                        int(match.group(3)) / units, match.group(4))
+            elif section == "NETS":
+                # A net's pins follow its name, on its first line and the next; wire points are numbers.
+                if words[0] == "-":
+                    net = words[1]
+                for instance, pin in re.findall(r"\( (\S+) (\S+) \)", line):
+                    if instance.startswith(prefix):
+                        pins[(instance, pin)] = net
+    return components, pins
+
+
+def check_spares(handoff, results, prefix, lef_folder):
+    failures = []
+    path = os.path.join(handoff, SPARE_LIST)
+    if not os.path.isfile(path):
+        return [f"{SPARE_LIST} is missing"], 0
+    listed = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split(",") != SPARE_COLUMNS:
+        return [f"{SPARE_LIST} does not begin with the header {','.join(SPARE_COLUMNS)}"], 0
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split(",")
+        try:
+            if len(fields) != len(SPARE_COLUMNS):
+                raise ValueError
+            listed[fields[0]] = (fields[1], float(fields[2]), float(fields[3]), fields[4], fields[5])
+        except ValueError:
+            failures.append(f"{SPARE_LIST} line {number} does not parse: {line}")
+    definition = os.path.join(results, "6_final.def")
+    if not os.path.isfile(definition):
+        return failures + [f"{definition} does not exist"], 0
+    components, pins = def_spares(definition, prefix)
+    directions = cell_directions(lef_folder)
+    if not components:
+        failures.append(f"the final DEF has no cell whose name begins with {prefix}")
+    for name in sorted(set(components) - set(listed)):
+        failures.append(f"spare {name} of the final DEF is not in {SPARE_LIST}")
+    for name in sorted(set(listed) - set(components)):
+        failures.append(f"spare {name} of {SPARE_LIST} is not in the final DEF")
+    for name in sorted(set(listed) & set(components)):
+        cell, x, y, orient, group = listed[name]
+        master, status, def_x, def_y, def_orient = components[name]
+        if cell != master:
+            failures.append(f"spare {name} is {cell} in {SPARE_LIST}, {master} in the final DEF")
+        if abs(x - def_x) > EDGE_TOLERANCE or abs(y - def_y) > EDGE_TOLERANCE or orient != def_orient:
+            failures.append(f"spare {name} lies at ({x:.3f}, {y:.3f}) {orient} in {SPARE_LIST}, "
+                            f"at ({def_x:.3f}, {def_y:.3f}) {def_orient} in the final DEF")
+        if status != "FIXED":
+            failures.append(f"spare {name} is {status} in the final DEF, not FIXED")
+        if master not in directions:
+            failures.append(f"spare {name}'s cell {master} is in no cell LEF of the kit")
+            continue
+        tie_net = f"{prefix}{group}_tielo"
+        for pin, direction in sorted(directions[master].items()):
+            net = pins.get((name, pin))
+            tie_output = master.startswith("TIELO") and direction == "OUTPUT"
+            wanted = tie_net if (direction == "INPUT" or tie_output) else None
+            if direction not in ("INPUT", "OUTPUT"):
+                continue
+            if net != wanted:
+                failures.append(f"spare {name} pin {pin} ({direction.lower()}) is on {net or 'no net'}, "
+                                f"expected {wanted or 'no net'}")
+    return failures, len(components)
+
+
 # CLOCK CHECK
 def clock_figures(path):
     insertion = None
@@ -238,6 +367,8 @@ def main():
     parser.add_argument("clock_log", help="output of scripts/check_clock.tcl on the final database")
     parser.add_argument("constraints", help="folder of the mode constraints")
     parser.add_argument("scan_chains", help="chain file that the flow wrote with the netlist")
+    parser.add_argument("--spares", metavar="PREFIX", help="name prefix of the spare cells, whose list is checked")
+    parser.add_argument("--cell-lefs", help="folder of the kit's cell LEFs, for the spares' pin directions")
     args = parser.parse_args()
 
     print(f"check_views.py: {args.handoff} against {args.results}, {args.floorplan} and {args.clock_log}")
@@ -378,12 +509,26 @@ def main():
             if abs(difference) > INSERTION_TOLERANCE:
                 failures.append(f"{line}, more than {INSERTION_TOLERANCE:.0f} ps")
 
+    # SPARE CELLS
+    spare_note = ""
+    if args.spares:
+        if not args.cell_lefs or not os.path.isdir(args.cell_lefs):
+            failures.append(f"the cell LEF folder {args.cell_lefs} does not exist")
+        else:
+            try:
+                spare_failures, spare_count = check_spares(args.handoff, args.results, args.spares, args.cell_lefs)
+            except (OSError, ViewError) as error:
+                spare_failures, spare_count = [str(error)], 0
+            failures += spare_failures
+            print(f"{SPARE_LIST}: {spare_count} spare cells in the final DEF")
+            spare_note = f"; {SPARE_LIST} names the {spare_count} spare cells, fixed, inputs tied, outputs open"
+
     for failure in failures:
         print(f"FAIL views: {failure}")
     if failures:
         sys.exit(1)
-    print(f"PASS views: {len(copies) + 1 + len(CORNERS)} views; LEF outline and pin edges as planned; "
-          f"SS model insertion within {INSERTION_TOLERANCE:.0f} ps of the clock check")
+    print(f"PASS views: {len(copies) + 1 + len(CORNERS) + (1 if args.spares else 0)} views; LEF outline and pin edges as planned; "
+          f"SS model insertion within {INSERTION_TOLERANCE:.0f} ps of the clock check{spare_note}")
 
 
 if __name__ == "__main__":

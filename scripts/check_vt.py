@@ -14,6 +14,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb", help="placed, clock tree or final database")
     parser.add_argument("--damage", help="Tcl script that edits the database in this session first")
+    parser.add_argument("--spares", metavar="PREFIX",
+                        help="name prefix of spare cells, which are counted apart and left out of the share judged")
     args = parser.parse_args()
 
     for path in filter(None, (args.odb, args.damage)):
@@ -30,6 +32,7 @@ def main():
           "taps and fillers")
 
     counts = dict.fromkeys(FLAVOURS, 0)
+    spares = dict.fromkeys(FLAVOURS, 0)
     unknown = set()
     for instance in block.getInsts():
         master = instance.getMaster()
@@ -39,7 +42,10 @@ def main():
         if match is None:
             unknown.add(master.getName())
             continue
-        counts[match.group(1)] += 1
+        if args.spares and instance.getName().startswith(args.spares):
+            spares[match.group(1)] += 1
+        else:
+            counts[match.group(1)] += 1
 
     total = sum(counts.values())
     if unknown or total == 0:
@@ -48,6 +54,16 @@ def main():
     for suffix, flavour in FLAVOURS.items():
         print(f"{flavour:5} {counts[suffix]:7d} cells  {100 * counts[suffix] / total:5.1f}%")
     share = counts["SL"] / total
+    if args.spares:
+        spare_total = sum(spares.values())
+        if spare_total == 0:
+            print(f"FAIL vt: no cell's name begins with {args.spares}, the spare cells' prefix")
+            sys.exit(1)
+        with_spares = (counts["SL"] + spares["SL"]) / (total + spare_total)
+        print(f"spare cells {args.spares}*: {spare_total} cells, " +
+              ", ".join(f"{spares[suffix]} {flavour}" for suffix, flavour in FLAVOURS.items()) +
+              f"; with them SLVT would be {100 * with_spares:.1f}% of {total + spare_total} cells; "
+              f"the share judged leaves them out")
     if share > SLVT_LIMIT:
         print(f"FAIL vt: SLVT is {100 * share:.1f}% of {total} cells, limit {100 * SLVT_LIMIT:.0f}%")
         sys.exit(1)

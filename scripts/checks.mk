@@ -10,6 +10,9 @@ CHECK_SPEF = $(if $(filter %/6_final.odb,$(CHECK_TREE_DB)),$(wildcard $(FINAL_RE
 # flow's own placement, as in CI.
 CHECK_FLOORPLAN_DB = $(if $(wildcard $(FINAL_RESULTS)/6_final.odb),$(ORIGIN_BASE),$(FLOW_RESULTS))/2_floorplan.odb
 CHECK_SCAN_CHAINS = $(if $(filter $(FINAL_RESULTS)/%,$(CHECK_LATEST_DB)),$(ORIGIN_WORK),$(FLOW_WORK))/scan_chains.json
+# Where the final database holds a spare field, the shares are judged without it.
+CHECK_SPARES_TREE = $(if $(SPARE_PREFIX),$(if $(filter $(FINAL_RESULTS)/%,$(CHECK_TREE_DB)),--spares $(SPARE_PREFIX)))
+CHECK_SPARES_LATEST = $(if $(SPARE_PREFIX),$(if $(filter $(FINAL_RESULTS)/%,$(CHECK_LATEST_DB)),--spares $(SPARE_PREFIX)))
 
 CHECK_CLOCK = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl CLOCK_DB=$(CHECK_TREE_DB) CLOCK_SPEF=$(CHECK_SPEF) \
 	$(OPENROAD) -threads 8 -exit -no_splash scripts/check_clock.tcl
@@ -43,10 +46,10 @@ clock-levels:
 		$(OPENROAD) -threads 8 -exit -no_splash scripts/clock_levels.tcl
 
 check-hold-buffers:
-	$(CHECK_PYTHON) scripts/check_hold_buffers.py $(CHECK_TREE_DB)
+	$(CHECK_PYTHON) scripts/check_hold_buffers.py $(CHECK_TREE_DB) $(CHECK_SPARES_TREE)
 
 check-vt:
-	$(CHECK_PYTHON) scripts/check_vt.py $(CHECK_LATEST_DB)
+	$(CHECK_PYTHON) scripts/check_vt.py $(CHECK_LATEST_DB) $(CHECK_SPARES_LATEST)
 
 check-utilization:
 	$(CHECK_PYTHON) scripts/check_utilization.py $(CHECK_FLOORPLAN_DB)
@@ -73,13 +76,13 @@ check-clock-bad:
 
 check-hold-buffers-bad:
 	mkdir -p $(CHECKS_WORK)
-	! $(CHECK_PYTHON) scripts/check_hold_buffers.py $(CHECK_TREE_DB) \
+	! $(CHECK_PYTHON) scripts/check_hold_buffers.py $(CHECK_TREE_DB) $(CHECK_SPARES_TREE) \
 		--damage tests/cases/hold_buffers/runaway_repair.tcl 2>&1 | tee $(CHECKS_WORK)/hold_buffers_bad.log
 	grep -q "^FAIL hold buffers: 12" $(CHECKS_WORK)/hold_buffers_bad.log
 
 check-vt-bad:
 	mkdir -p $(CHECKS_WORK)
-	! $(CHECK_PYTHON) scripts/check_vt.py $(CHECK_LATEST_DB) \
+	! $(CHECK_PYTHON) scripts/check_vt.py $(CHECK_LATEST_DB) $(CHECK_SPARES_LATEST) \
 		--damage tests/cases/vt/rvt_to_slvt.tcl 2>&1 | tee $(CHECKS_WORK)/vt_bad.log
 	grep -q "^FAIL vt: SLVT" $(CHECKS_WORK)/vt_bad.log
 

@@ -1,11 +1,12 @@
 """Draws a placed or routed database as a PNG, with standard cells coloured by unit.
 
 Run in two steps, since the database reader and the renderer live in different Pythons:
-    openroad -python -exit scripts/layout_picture.py boxes DB BOXES [ECO_PREFIX]
+    openroad -python -exit scripts/layout_picture.py boxes DB BOXES [ECO_PREFIX [SPARE_PREFIX]]
     $PYTHON_EXE scripts/layout_picture.py draw BOXES PNG
 
 Cells whose names begin with ECO_PREFIX, fillers aside, are drawn in red with a margin of 2 um, so
-that an ECO's few cells show at the picture's scale.
+that an ECO's few cells show at the picture's scale. Cells whose names begin with SPARE_PREFIX are
+drawn in cyan with a margin of 1 um, under the ECO's cells.
 """
 
 import sys
@@ -21,6 +22,8 @@ OTHER = 0x555555
 MACRO = 0xffffff
 ECO = 0xff2020
 ECO_MARGIN = 2.0
+SPARE = 0x00e5ff
+SPARE_MARGIN = 1.0
 
 
 def unit_of(name):
@@ -30,7 +33,7 @@ def unit_of(name):
     return "other"
 
 
-def write_boxes(database, boxes, eco_prefix=None):
+def write_boxes(database, boxes, eco_prefix=None, spare_prefix=None):
     import odb
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
@@ -46,17 +49,20 @@ def write_boxes(database, boxes, eco_prefix=None):
             box = inst.getBBox()
             kind = "macro" if master.isBlock() else unit_of(inst.getName())
             out.write(f"{kind} {box.xMin() / scale} {box.yMin() / scale} {box.xMax() / scale} {box.yMax() / scale}\n")
-        if eco_prefix:
+        # Spares first, so that the ECO's cells are drawn over them
+        for kind, prefix, margin in (("spare", spare_prefix, SPARE_MARGIN), ("eco", eco_prefix, ECO_MARGIN)):
+            if not prefix:
+                continue
             marked = 0
             for inst in block.getInsts():
-                if not inst.getName().startswith(eco_prefix) or inst.getMaster().isFiller():
+                if not inst.getName().startswith(prefix) or inst.getMaster().isFiller():
                     continue
                 box = inst.getBBox()
-                out.write(f"eco {box.xMin() / scale - ECO_MARGIN} {box.yMin() / scale - ECO_MARGIN} "
-                          f"{box.xMax() / scale + ECO_MARGIN} {box.yMax() / scale + ECO_MARGIN}\n")
+                out.write(f"{kind} {box.xMin() / scale - margin} {box.yMin() / scale - margin} "
+                          f"{box.xMax() / scale + margin} {box.yMax() / scale + margin}\n")
                 marked += 1
             if marked == 0:
-                sys.exit(f"layout_picture.py: no cell of {database} begins with {eco_prefix}")
+                sys.exit(f"layout_picture.py: no cell of {database} begins with {prefix}")
 
 
 def draw(boxes, png):
@@ -65,7 +71,7 @@ def draw(boxes, png):
     layout = kdb.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("layout")
-    colours = dict(UNITS, other=OTHER, macro=MACRO, die=0x888888, eco=ECO)
+    colours = dict(UNITS, other=OTHER, macro=MACRO, die=0x888888, spare=SPARE, eco=ECO)
     layers = {name: layout.layer(index + 1, 0) for index, name in enumerate(colours)}
     with open(boxes) as handle:
         for line in handle:
@@ -97,6 +103,7 @@ def draw(boxes, png):
 
 if __name__ == "__main__":
     if sys.argv[1] == "boxes":
-        write_boxes(sys.argv[2], sys.argv[3], sys.argv[4] if len(sys.argv) > 4 else None)
+        write_boxes(sys.argv[2], sys.argv[3], sys.argv[4] if len(sys.argv) > 4 else None,
+                    sys.argv[5] if len(sys.argv) > 5 else None)
     else:
         draw(sys.argv[2], sys.argv[3])
