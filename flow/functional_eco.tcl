@@ -349,9 +349,11 @@ close $handle
 # PLACEMENT
 # Each new gate starts beside its endpoints and moves to the mean place of the cells that it connects
 # to, repeated so that gates between new gates settle between their neighbours. On a net of the start
-# only the driver counts, since the new pin joins the wire there: on R13's third try the other loads of
-# a tapped net pulled a gate 56 um from its neighbours, and the new path missed setup by 184 ps. It is
-# then legalized with every start cell locked.
+# only the driver counts, since the new pin joins the wire there, and only if it lies within 20 um of
+# the gate's endpoints. On R13's third try the other loads of a tapped net pulled a gate 56 um from its
+# neighbours, and the new path missed setup by 184 ps; counting the far driver alone still left the gate
+# halfway (-186 ps, R13's release build at commit 64ab69d). It is then legalized with every start cell
+# locked.
 set places [dict create]
 foreach instance $new_cells {
   if {[dict exists $anchors [$instance getName]]} {
@@ -360,6 +362,7 @@ foreach instance $new_cells {
     dict set places [$instance getName] [$instance getLocation]
   }
 }
+set far_driver [expr {20 * [$block getDbUnitsPerMicron]}]
 for {set pass 0} {$pass < 20} {incr pass} {
   foreach instance $new_cells {
     set xs {}
@@ -370,6 +373,15 @@ for {set pass 0} {$pass < 20} {incr pass} {
       set others [$net getITerms]
       if {![string match "${::prefix}*" [$net getName]] && [$net getFirstOutput] ne "NULL"} {
         set others [list [$net getFirstOutput]]
+        # A driver far from the gate's endpoints is left out, so that the gates of a cone stay together
+        # by their endpoint and one wire runs from the far driver, which the tap chose for its slack.
+        if {[dict exists $anchors [$instance getName]]} {
+          lassign [dict get $anchors [$instance getName]] ax ay
+          lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+          if {abs($dx - $ax) + abs($dy - $ay) > $far_driver} {
+            set others {}
+          }
+        }
       }
       foreach other $others {
         set neighbour [$other getInst]
