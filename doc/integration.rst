@@ -3,9 +3,10 @@ Langkawi-PDCCH integration notes
 
 Langkawi-PDCCH goes into the modem as a hard block of 342.90 x 217.08 um on
 ASAP7, with its own clock tree, its power grid up to M9 and its scan chains.
-The modem carries two instances. ``make handoff`` rebuilds release 1.1's
-closed database from its commit, applies release 1.2's functional ECO to it
-and writes the views from the ECO's database into ``build/flow/handoff``:
+The modem carries two instances. ``make handoff`` rebuilds release 1.2's
+closed database from its commit (release 1.1's database and release 1.2's
+functional ECO), applies release 1.3's functional ECO to it and writes the
+views from that ECO's database into ``build/flow/handoff``:
 
 ===================================  ============================================================
 file                                 contents
@@ -46,10 +47,52 @@ database after the functional ECO (``runs/r12_functional_eco.rst``), and
 for comparison for R11 and for R08, the release builds of commits 19f61a6
 and d640ff6. R06, the first routed database, is in its own record.
 
+Release 1.3
+-----------
+
+Release 1.3 corrects one erratum of release 1.2 and changes nothing else at
+the block's boundary:
+
+=====================  ===========================  ===========================
+item                   release 1.2                  release 1.3
+=====================  ===========================  ===========================
+LLR range              -31 to 31                    -31 to 31
+``LLR_SCALE`` reset    0x39 (offset -7)             0x3D (offset -3)
+typical LLR at reset   31.0, every LLR at the bound 9.0 in the model
+=====================  ===========================  ===========================
+
+Release 1.2's reset value had the direction of the offset wrong: a lower
+offset gives larger LLRs, and at -7 every LLR of a clean occasion lies at
+the bound. At -3 a clean three-symbol occasion has a mean LLR magnitude of
+9.0 in the reference model, and the bench's workload run, two full occasions
+at 25 dB that never write ``LLR_SCALE``, saw 12.04 over 28,512 LLRs.
+Software that sets ``LLR_SCALE`` for every occasion is not affected.
+
+The change was made as an ECO on release 1.2's routed and closed database
+(``runs/r13_erratum_eco.rst``), and sign-off's frozen check holds the
+outline, the pins and their order, the clock tree and the place of every
+cell of that start:
+
+the stage added 4 gates and removed 4, and moved or resized no start cell.
+
+Release 1.3 has no spare cells. A field of 95 groups of 17 RVT gates
+(1.07% of the standard-cell area, every register within 29 um of a group)
+was placed by the same stage, but on four tries the router left 91 to 94
+markers between the spares' tie nets and the start's wires, mostly in the
+channels between the macro columns, and the field was taken out of the
+release (``flow/spare_cells.tcl``, ``SPARE_PREFIX`` in the Makefile). A
+later correction therefore again needs new cells in the base layers, as
+this one did. No spare flip-flops were planned: a register that no clock
+reaches is reported by ``check_setup``, which sign-off's constrained check
+wants clean, sign-off's equivalence would find a register that the
+synthesized netlist lacks, and the project's scan check wants every
+flip-flop on a chain. This rests on those checks' stated rules; no run with
+a spare flip-flop was made.
+
 Release 1.2
 -----------
 
-Release 1.2 changes what the decoder receives and nothing else at the
+Release 1.2 changed what the decoder receives and nothing else at the
 block's boundary:
 
 =====================  ===========================  ===========================

@@ -1,13 +1,20 @@
 # Langkawi-PDCCH
 
-**Release 1.2 is commit 5caf315.** Since release 1.1 each LLR saturates to
--31..31 in place of -127..127, and `LLR_SCALE` resets to an offset of -7 in
-place of -5, for the decoder's 6-bit input stage. The change was made as a
-functional ECO on release 1.1's routed and closed database (run R12,
-`runs/r12_functional_eco.rst`): 39 gates added, 31 removed, no start cell
-moved or resized, 123 nets rerouted, with the outline, pins, clock tree and
+**Release 1.3 is built from commit 44e70d3; its release build had not ended when this was written.** It corrects an erratum of release 1.2:
+`LLR_SCALE`'s offset resets to -3 (0x3D) in place of -7, since a lower
+offset gives larger LLRs and at -7 every LLR of a clean occasion lay at the
+bound. At -3 a clean occasion's mean LLR magnitude is 9.0 in the model and
+12.04 in the bench's workload run, within the specification's 8 to 16. The
+change was made as a functional ECO on release 1.2's routed and closed
+database (run R13, `runs/r13_erratum_eco.rst`): 4 gates added, 4 removed,
+no start cell moved or resized, with the outline, pins, clock tree and
 placement held by sign-off's frozen check. Every target below was measured
 again on the ECO's database.
+
+Release 1.3 has no spare cells. A field of 95 spare groups was placed by the
+same ECO stage, but on four tries the router left 91 to 94 markers between
+the spares' tie nets and the start's wires, so it was taken out of the
+release; it stays open (integration notes, Release 1.3).
 
 Langkawi-PDCCH is the PDCCH demodulator of a 5G mmWave handset modem. It takes
 the frequency-domain REs of one FR2 carrier (120 kHz subcarrier spacing, up to
