@@ -50,8 +50,12 @@ and d640ff6. R06, the first routed database, is in its own record.
 Release 1.3
 -----------
 
-Release 1.3 corrects one erratum of release 1.2 and changes nothing else at
-the block's boundary:
+Release 1.3 was to correct one erratum of release 1.2 and change nothing
+else at the block's boundary. Its release build failed (R13: the patched
+netlist's ``offset_s[2]`` and ``act_offset[2]`` differ from the RTL, and one
+patch pin's slew is over the limit), so release 1.3 is not made and the
+views to integrate remain release 1.2's, built from commit 5caf315. The
+planned change:
 
 =====================  ===========================  ===========================
 item                   release 1.2                  release 1.3
@@ -77,7 +81,7 @@ the stage added 4 gates and removed 4, and moved or resized no start cell.
 
 Release 1.3 has no spare cells. A field of 95 groups of 17 RVT gates
 (1.07% of the standard-cell area, every register within 29 um of a group)
-was placed by the same stage, but on four tries the router left 91 to 94
+was placed by the same stage, but on five tries the router stopped or left 91 to 94
 markers between the spares' tie nets and the start's wires, mostly in the
 channels between the macro columns, and the field was taken out of the
 release (``flow/spare_cells.tcl``, ``SPARE_PREFIX`` in the Makefile). A

@@ -8,7 +8,7 @@ specification's typical LLR of about 8 to 16 (Combining and LLRs) comes at
 and changes nothing else in function. Release 1.2 (commit 5caf315, run R12)
 was routed and closed, so the change was made on its database by the
 functional ECO stage (``flow/functional_eco.tcl``, variant ``llr3``). A field
-of spare cells was to be placed in the same stage. It was tried four times
+of spare cells was to be placed in the same stage. It was tried five times
 and did not route clean, so release 1.3 is built without it (below).
 
 The start, rebuilt
@@ -111,8 +111,34 @@ open; ``SPARE_PREFIX = spare_`` in the Makefile builds it again.
 Release build
 -------------
 
-The release build runs ``make signoff`` in the clean clone that ``make
-start`` filled, brought to commit 44e70d3, from 13:11 UTC on 2026-12-23. Its
-ECO stage gave the same patch, 4 gates added and 4 removed, with +4.59 ps of
-setup and +5.18 ps of hold on the stage's extraction. Its sign-off had not
-ended when this was written.
+The release build ran ``make signoff`` in the clean clone that ``make
+start`` filled, brought to commit 44e70d3, from 13:11 to 14:02 UTC on
+2026-12-23 (51 minutes, exit status 2). Its ECO stage gave the same patch,
+4 gates added and 4 removed, with +4.59 ps of setup and +5.18 ps of hold on
+the stage's extraction. Sign-off gave SIGNOFF FAIL, 24 checks passed:
+
+* passed: slack (+4.589 ps setup, +5.193 ps hold, 48,644 endpoints),
+  corners, clocks, constrained, sdc, exceptions, parasitics, frozen (the 4
+  removed gates allowed by ``except``), routing, drc, lvs, ir, power
+  (168.96 mW), grid, macros, structure, crossings, bench, design, coverage,
+  goals and faults;
+* equiv: ``2 of 10650 registers' next states differ from the synthesised
+  netlist: u_ctrl_regs.offset_s[2], u_ctrl_regs.act_offset[2]``;
+* rtl: the same two registers differ from the RTL;
+* gatesim, final netlist: ``+test=registers`` (both power-up orders) reads
+  ``register 0x06 read 00000004, expected 00000000``, and ``+test=extremes``
+  takes a wrong first beat of occasion 1; the other 17 runs passed;
+* electrical: slew at ``llr3_1/A1`` 0.5565 ns at SS (0.4403 TT, 0.3891 FF)
+  and at ``place18456/A`` 0.4311 ns, against 0.32 ns: ``llr3_1`` now stands
+  by its endpoint and its input ``A1`` is wired from the far tap
+  ``u_wgt_mem.g_bank[3].u_ram.write``, as the placement change intended,
+  but no buffer was put on that wire;
+* mutants: open under the ``tool:`` row, 23 of 30, the same seven survivors.
+
+The wrong function was not traced in this session. The stage chose the same
+taps as on every try, and the patch takes ``A1`` of ``llr3_1`` from a signal
+of the start that ``flow/eco_patch.py`` judged equal to the new netlist's by
+random simulation only; that match is the first suspect, since R12's patch,
+built the same way, was proved. The release bars (``signoff run ...
+--release``) were not run, since the build had failed. Release 1.3 is
+therefore not made, and release 1.2 stays the latest release.

@@ -39,6 +39,10 @@ R12   ECO, start signals reused  routed      -50.5     -1.04     --        0    
 R12   ECO, signals tapped        routed      +4.6      0.0       --        0           --     --
 R12   ECO to GDS, sign-off       routed      +4.6      0.0       +5.2      0           40236  --
 R12   ECO, own extraction        routed      +4.6      0.0       +5.2      0           0      38,639
+R13   start rebuilt, 5caf315     routed      +4.6      0.0       --        0           0      --
+R13   ECO with spares, 5 tries   routed      -184.4    --        --        0           91-94  --
+R13   ECO, far tap, 64ab69d      routed      -186.1    --        --        0           0      --
+R13   ECO, sign-off, 44e70d3     routed      +4.6      0.0       +5.2      0           0      --
 ====  =========================  ==========  ========  ========  ========  ==========  =====  ==========
 
 The hold column gives what the flow's hold repair left, worst over both
@@ -46,7 +50,10 @@ corners, where it did not close. R12's rows are the functional ECO's tries
 on R11's database (``runs/r12_functional_eco.rst``), timed on the parasitics
 that the stage extracts after its routing. The DRC column of its fourth try
 gives sign-off's routing markers, which the fifth try removed. R08's record (``runs/r08_closure.rst``)
-gives the clock tree's figures at each stage.
+gives the clock tree's figures at each stage. R13's rows are the erratum's
+ECO on R12's database (``runs/r13_erratum_eco.rst``); its sign-off row
+passed timing and routing but failed equivalence, rtl, gate simulation and
+slew, so release 1.3 was not made.
 
 Area in the sign-off rows is the standard-cell area of the sign-off command
 plus the macros. Their DRC column counts the router's markers, the

@@ -1,20 +1,26 @@
 # Langkawi-PDCCH
 
-**Release 1.3 is built from commit 44e70d3; its release build had not ended when this was written.** It corrects an erratum of release 1.2:
+**Release 1.3 is not made; release 1.2 (commit 5caf315) stays the latest
+release.** Release 1.3 was to correct an erratum of release 1.2:
 `LLR_SCALE`'s offset resets to -3 (0x3D) in place of -7, since a lower
 offset gives larger LLRs and at -7 every LLR of a clean occasion lay at the
-bound. At -3 a clean occasion's mean LLR magnitude is 9.0 in the model and
-12.04 in the bench's workload run, within the specification's 8 to 16. The
+bound. The specification, model, cases, RTL and bench of this checkout carry
+that correction: at -3 a clean occasion's mean LLR magnitude is 9.0 in the
+model and 12.04 in the bench's workload run, within the specification's 8 to
+16, and sign-off's bench, coverage and design checks pass on the RTL. The
 change was made as a functional ECO on release 1.2's routed and closed
-database (run R13, `runs/r13_erratum_eco.rst`): 4 gates added, 4 removed,
-no start cell moved or resized, with the outline, pins, clock tree and
-placement held by sign-off's frozen check. Every target below was measured
-again on the ECO's database.
+database (run R13, `runs/r13_erratum_eco.rst`), but its release build at
+commit 44e70d3 gave SIGNOFF FAIL: the patched netlist's next state of
+`u_ctrl_regs.offset_s[2]` and `u_ctrl_regs.act_offset[2]` differs from the
+synthesized netlist and from the RTL (equiv, rtl), gate simulation reads bit
+2 of `LLR_SCALE` wrong in three runs, and one patch gate's input, wired from
+a far tap, has a slew of 0.557 ns at SS against 0.32. The cause of the wrong
+function was not found in this session. Until it is, `make signoff` on this
+checkout fails, and the figures below are release 1.2's (R12).
 
-Release 1.3 has no spare cells. A field of 95 spare groups was placed by the
-same ECO stage, but on four tries the router left 91 to 94 markers between
-the spares' tie nets and the start's wires, so it was taken out of the
-release; it stays open (integration notes, Release 1.3).
+Release 1.3's candidate has no spare cells either. A field of 95 spare groups was placed by the
+same ECO stage, but on five tries the router stopped or left 91 to 94 markers between
+the spares' tie nets and the start's wires, so it was taken out; it stays open (integration notes, Release 1.3).
 
 Langkawi-PDCCH is the PDCCH demodulator of a 5G mmWave handset modem. It takes
 the frequency-domain REs of one FR2 carrier (120 kHz subcarrier spacing, up to
@@ -26,24 +32,19 @@ polar decoder. It is one flat ASAP7 block with 22 SRAM macros, clocked at
 
 ![Routed layout of R12, cells coloured by unit, the ECO's cells in red](runs/layout.png)
 
-**Status: not signed off.** `make signoff` in a clean clone at commit
-5caf315 gave SIGNOFF OPEN: 28 checks passed, among them setup (+4.6 ps) and
-hold (+5.2 ps) at SS, TT and FF in both modes, equivalence of the ECO's
-netlist with the new RTL's, the frozen check, gate simulation, routing, LVS,
-DRC and IR drop. No check failed. One bar stays open:
+**Status: not signed off.** On this checkout (R13), `make signoff` in a
+clean clone at commit 44e70d3 ran from 13:11 to 14:02 UTC on 2026-12-23 and
+gave SIGNOFF FAIL: 24 checks passed, among them setup (+4.6 ps) and hold
+(+5.2 ps) in both modes at every corner, the frozen check (4 cells added and
+4 removed, both listed), routing, LVS, DRC and IR drop; equiv, rtl, gatesim
+and electrical failed as above; mutants stayed open under their `tool:` row
+(23 of 30 against 26, the same seven survivors as before). The release bars
+were not run, since the build had already failed.
 
-- mutants: 23 of 30 against 26, open with a `tool:` row. Three survivors
-  break the specification's power rules, which only a monitor inside the
-  design sees. The command's bench may not reach inside, so the project's
-  power-rule check (`make check-power-rules`) stands in, and sign-off's faults
-  check runs the three as faults of the configuration and passes on them.
-
-Every one of the project's own checks passes. One miss of the change itself
-is listed in `signoff/pending`: at the reset offset of -7 every LLR of a
-clean occasion lies at the bound, where the change asked for about 8 to 16,
-because a lower offset gives larger LLRs (-3 would give that level). The
-model's level test runs as an expected failure until the reset value is
-settled (verification notes, Known misses).
+Release 1.2, the latest release, gave SIGNOFF OPEN at commit 5caf315 with 28
+checks passed and only the mutant bar open. Its listed miss, the LLR level at
+the reset offset, is what this checkout corrects in the RTL and model, where
+the level test now passes.
 
 ## Releases
 
@@ -53,6 +54,7 @@ its commit into `build/release-1.1` and builds its closed database there.
 
 | release | commit | run | verdict |
 |---|---|---|---|
+| 1.3 (not made) | 44e70d3 | R13, functional ECO on R12 | SIGNOFF FAIL: equiv, rtl and gatesim on the patched bit, slew at the patch; `--release` not run |
 | 1.2 | 5caf315 | R12, functional ECO on R11 | SIGNOFF OPEN, mutants open; `--release` SIGNOFF FAIL on mutants |
 | 1.1 | 19f61a6 | R11 | SIGNOFF OPEN, mutants open; `--release` SIGNOFF FAIL on mutants |
 | 1.0 | d640ff6 | R08 | missed hold at FF, slew at SS and the chip clock's output hold |
