@@ -49,8 +49,10 @@ the level test now passes.
 ## Releases
 
 A release is named by its commit, and every build of a release starts from
-that commit. Release 1.1 stays buildable: `make start` takes its files from
-its commit into `build/release-1.1` and builds its closed database there.
+that commit. Releases 1.1 and 1.2 stay buildable: `make start` takes release
+1.2's files from its commit into `build/release-1.2` and builds its closed
+database there, release 1.1's on the way; in a clean clone it took 141
+minutes on R13 and gave R12's database byte for byte.
 
 | release | commit | run | verdict |
 |---|---|---|---|
@@ -128,8 +130,8 @@ The project needs these tools of the machine image. CI installs only PyYAML
 |---|---|
 | `make ci` | the test command: lock, design, bench, coverage and mutants on the RTL and the power-rule check; the model's self-checks; the flow through placement; `signoff --early` on the placed database; the floorplan, utilization, threshold-voltage, scan and four-state checks, each also on its bad input |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages of this checkout's RTL; each saves its database under `build/flow`, and a stage reruns when the content of its inputs changes. The ECO takes only the synthesis, and CI the flow through placement |
-| `make start` | release 1.1's closed database, built from its commit's files in `build/release-1.1` |
-| `make eco`, `make gds` | the functional ECO of release 1.2 on that database (`flow/functional_eco.tcl`, variant `llr6`) and its final stage and GDS; sign-off, the hand-off views and the own checks read this variant |
+| `make start` | release 1.2's closed database, built from its commit's files in `build/release-1.2` (release 1.1's from 19f61a6, then release 1.2's ECO) |
+| `make eco`, `make gds` | the functional ECO of the erratum on that database (`flow/functional_eco.tcl`, variant `llr3`; with `SPARE_PREFIX=spare_` also the spare field) and its final stage and GDS; sign-off, the hand-off views and the own checks read this variant. On R13 its netlist failed equivalence (see above) |
 | `make place-repair` | the placed database with setup repaired, for the record of placed timing |
 | `make handoff` | GDS, LEF abstract, Liberty models at SS, TT and FF with the clock pin's insertion delay, netlist, SPEF, SDCs and scan chains in `build/flow/handoff` |
 | `make signoff` | the whole block from this checkout to GDS (release 1.1's database, then the ECO) and the hand-off views, `signoff` on every configuration in `signoff/` (figures to `runs/signoff.csv`) and the project's own checks with their bad inputs; it takes hours and fails if any of them fails |
