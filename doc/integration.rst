@@ -258,11 +258,11 @@ after that. The other cases have not been run in that order.
 Register port
 -------------
 
-Only the request and the acknowledge cross between ``host_clk`` and ``clk``,
-each as a toggle through a two-flop synchronizer. Address, write data and the
-write flag are taken by the core once its synchronized request arrives, and
-the read data by the host side once the synchronized acknowledge arrives. These
-paths are bounded at one core period, 904.2 ps without clock latency, and
+Only the request and the acknowledge cross between ``host_clk`` and ``clk``.
+Each is a level of the four-phase handshake (interface notes, Register port)
+and passes a two-flop synchronizer. Address, write data and the write flag
+are taken by the core once its synchronized request arrives, and the read
+data by the host side once the synchronized acknowledge arrives. These paths are bounded at one core period, 904.2 ps without clock latency, and
 have no hold check. The host must therefore:
 
 * hold ``reg_write``, ``reg_addr`` and ``reg_wdata`` unchanged while

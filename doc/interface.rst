@@ -5,14 +5,14 @@ The block has three functional interfaces: the RE input from the front end
 (west edge), the LLR output to the polar decoder (east edge) and the register
 port on the host clock (north edge). This note gives what is seen at each
 port and register, which is what the bench checks. The function and the
-arithmetic are in the specification (`plan.rst`).
+arithmetic are in the specification.
 
 Ports
 -----
 
-=================  ===  =====  ========  ==================================================
+=================  ===  =====  ========  =========================================================
 port               dir  width  clock     description
-=================  ===  =====  ========  ==================================================
+=================  ===  =====  ========  =========================================================
 ``clk``            in   1                core clock, 1105.92 MHz
 ``rst_n``          in   1      async     core reset, active low
 ``host_clk``       in   1                register port clock, 245.76 MHz
@@ -23,8 +23,8 @@ port               dir  width  clock     description
 ``re_data1``       in   32     clk       port 1 RE, same layout
 ``re_sos``         in   1      clk       first RE of a symbol
 ``re_first``       in   1      clk       with ``re_sos``: first RE of an occasion
-``re_exp0``        in   4      clk       block exponent of port 0, read with ``re_sos``
-``re_exp1``        in   4      clk       block exponent of port 1, read with ``re_sos``
+``re_exp0``        in   4      clk       block exponent of port 0, unsigned, read with ``re_sos``
+``re_exp1``        in   4      clk       block exponent of port 1, unsigned, read with ``re_sos``
 ``llr_valid``      out  1      clk       a beat of LLRs is offered
 ``llr_ready``      in   1      clk       the decoder takes it
 ``llr_data``       out  32     clk       four LLRs, the oldest in [7:0]
@@ -40,10 +40,11 @@ port               dir  width  clock     description
 ``test_mode``      in   1      static    bypasses the reset synchronizers, 0 in function
 ``scan_in``        in   32     clk       scan chain inputs
 ``scan_out``       out  32     clk       scan chain outputs
-=================  ===  =====  ========  ==================================================
+=================  ===  =====  ========  =========================================================
 
-Values are two's complement. Every output is driven by a register, except the
-scan outputs in shift mode, which come from the last flop of each chain.
+Values are two's complement, except the unsigned block exponents. Every
+output is driven by a register, except the scan outputs in shift mode, which
+come from the last flop of each chain.
 
 RE input
 --------
@@ -64,10 +65,15 @@ first RE of the first symbol of an occasion and is ignored without
 * high while an occasion is receiving, except after the last RE of a symbol
   while the next symbol's scrambling sequence is still being prepared (which
   only a carrier of fewer than 27 PRBs can cause),
-* otherwise low while an occasion is armed and either the previous occasion
-  has not sent its last LLR beat or the first symbol's scrambling sequence is
-  still being prepared (at most 320 cycles after the arm), and high in every
-  other case.
+* otherwise low while an occasion is armed and one of these holds:
+
+  * the previous occasion has not sent its last LLR beat,
+  * the occasion before the armed one still has loop updates to make,
+  * the armed occasion's first scrambling sequence is still being prepared
+    (at most 320 cycles after the latest of the arm's ``reg_ack``, the start
+    of the final symbol of the occasion in flight and its abort),
+
+* high in every other case.
 
 An RE taken while no occasion is receiving starts the armed occasion if it
 carries ``re_sos`` and ``re_first``. Any other such RE is discarded.
@@ -92,7 +98,9 @@ configured) are then taken outside the occasion and discarded. Fewer symbols
 than configured end with the next occasion's ``re_first``, which aborts the
 occasion. An aborted occasion sends no LLR. Its start-time update of the absolute phase
 is kept, and so is the loop update of every symbol that was complete before
-the abort, even when the update lands a few cycles after it.
+the abort, even when the update lands a few cycles after it. An occasion
+starts only after the loop updates of the occasion before it, empty or
+aborted, have been made.
 
 LLR output
 ----------
@@ -120,8 +128,9 @@ When 9 N is odd, the symbol's last beat carries one RE: ``llr_half`` is high
 and [31:16] is zero. ``llr_last`` is high on the occasion's final beat. Each
 LLR is a two's complement byte in -31 to 31, saturated symmetrically to 6 bits
 for the decoder's input stage, and is positive for bit 0. The first beat is
-valid at most 62 cycles after the transfer of the final symbol's last RE, for
-a CORESET of at least 6 PRBs with ``llr_ready`` held high.
+valid at most 62 cycles after the transfer of the final symbol's last RE for
+a CORESET of at least 6 PRBs, and at most 300 cycles after it for a smaller
+CORESET, with ``llr_ready`` held high.
 
 Register port
 -------------
@@ -137,10 +146,11 @@ The port uses a four-phase handshake on ``host_clk``:
 #. The host raises ``reg_req`` again only after it has seen ``reg_ack`` low.
 
 Only the request and the acknowledge cross between the clocks, each through a
-two-flop synchronizer. An access takes about 3 host cycles and 4 core cycles
-from ``reg_req`` to ``reg_ack``. Registers are 32 bits at word addresses. Bits
-not listed read as 0 and ignore writes. Unlisted addresses read as 0 and
-ignore writes.
+two-flop synchronizer. With the core out of reset, an access takes about 3
+host cycles and 4 core cycles from ``reg_req`` to ``reg_ack``, and at most 8
+host cycles, and ``reg_ack`` falls at most 8 host cycles after ``reg_req``
+falls. Registers are 32 bits at word addresses. Bits not listed read as 0
+and ignore writes. Unlisted addresses read as 0 and ignore writes.
 
 Registers
 ~~~~~~~~~
@@ -152,7 +162,8 @@ addr     name        access  reset      fields
                                         set and arms the next occasion; reads 0
 0x01     STATUS      R/W1C   0          [2:0] state (0 IDLE, 1 ARMED, 2 RECEIVE,
                                         3 FINISH, 4 DRAIN), [3] armed, [4] sequence
-                                        ready, [8] err_short, [9] err_first (both
+                                        ready: the armed occasion's first RE can
+                                        start it, [8] err_short, [9] err_first (both
                                         sticky, write 1 to clear), [23:16] occasions
                                         completed, modulo 256
 0x02     OCC_CFG     RW      0x1        [1:0] symbols L (0 is taken as 1), [7:4] start,
@@ -177,9 +188,9 @@ addr     name        access  reset      fields
 =======  ==========  ======  =========  ================================================
 
 OCC_CFG, SCRAMBLE, CARRIER, LOOP_GAIN, LLR_SCALE and the bitmap form the
-staged set. Reads return the staged values. Arming copies the staged set into
-the armed set, and the armed set becomes the active set when the occasion's
-first RE is taken. THETA and PHI are cleared when an occasion starts and
+staged set. Reads return the staged values as written. Arming copies the
+staged set into the armed set, and the armed set becomes the active set when
+the occasion's first RE is taken. THETA and PHI are cleared when an occasion starts and
 written as its loop updates are made. Fields that the specification does not
 give a meaning for out of range (a start of 14 or 15, a slot above 79) are
 used as written.
@@ -200,8 +211,12 @@ DRAIN      LLR beats are leaving
 After the transfer of the last beat the state is ARMED if an arm is pending
 and IDLE otherwise, and the completed count goes up by one. An occasion with
 an empty CORESET (N = 0) receives its symbols and then completes without a
-beat. The armed flag is independent of the occasion in flight, so the host can
-arm the next occasion at any time.
+beat. It completes within 100 cycles of its last RE. The armed flag is
+independent of the occasion in flight, so the host can arm the next occasion
+at any time.
+
+STATUS and ``re_ready`` show an event of the sequence at the ports within 6
+cycles of it.
 
 Requests that meet
 ------------------
@@ -214,8 +229,8 @@ arm during RECEIVE, FINISH or DRAIN              the occasion in flight keeps it
                                                  the new armed set waits for the next
                                                  ``re_first``
 second arm before the occasion's first RE        the last arm wins; the sequence is prepared
-                                                 again and ``re_ready`` may be low for up to
-                                                 320 cycles
+                                                 again, with ``re_ready`` low as given under
+                                                 RE input
 arm in the same cycle as an occasion start       the occasion starts with the earlier armed
                                                  set; the new arm stays pending
 write of FREQ or ABS_PHASE in the same cycle as  the host's value is kept

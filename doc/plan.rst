@@ -11,7 +11,7 @@ one per 400 MHz of aggregated bandwidth.
 
 The block is one flat ASAP7 partition with 22 SRAM macros, clocked at
 1105.92 MHz (nine times the 122.88 MHz NR reference). Ports, registers and
-handshakes are specified in the interface notes (`interface.rst`). This
+handshakes are specified in the interface notes. This
 document gives the function, the fixed-point rules that the reference model
 and the RTL share bit for bit, the memories, the pipeline and its latency,
 clocks, resets, test, and the floorplan.
@@ -124,8 +124,8 @@ Notation
   16-bit fractions of a turn and wrap.
 * A complex value is (I, Q). ``conj(a) * b`` and ``a * b`` are formed from
   full-width real products.
-* e(l, q) is the exponent of port q in symbol l, sampled with ``re_sos``. An
-  RE's value is its mantissa times 2**e.
+* e(l, q) is the exponent of port q in symbol l, unsigned (0 to 15) and
+  sampled with ``re_sos``. An RE's value is its mantissa times 2**e.
 
 Gold sequence
 ~~~~~~~~~~~~~
@@ -225,6 +225,10 @@ before any loop update of that occasion, with the frequency as it stands::
     A_ph = wrap16(A_ph + f * gap)
     pos = new
 
+The start-time update and the clear of THETA and PHI are made within 16
+cycles of the occasion's first RE, and the loop update of symbol l within 70
+cycles of its last RE.
+
 Phasors
 ~~~~~~~
 
@@ -295,11 +299,10 @@ with the same value. A shift of 48 or more gives the same result as a shift of
 47. The LLR of the real part comes first, then the imaginary part. A positive
 LLR favours bit 0.
 
-The reset offset of -3 gives a clean three-symbol occasion an LLR magnitude of
-about 8 to 16, the share of the range that 32 to 64 had with 8-bit LLRs (9.0 in
-the reference model). Release 1.2 reset it to -7, which puts every LLR of such
-an occasion at the bound, since a lower offset gives larger LLRs; release 1.3
-corrects that erratum.
+The reset offset of -3 gives a three-symbol occasion at 25 dB SNR a mean LLR
+magnitude of 7.6 to 16.8 (about 8 to 16), the share of the range that 32 to 64
+had with 8-bit LLRs (9.0 in the reference model). A lower offset gives larger
+LLRs.
 
 Memories
 --------
