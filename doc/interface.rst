@@ -265,7 +265,12 @@ carried out once.
    counters are cleared. A register request that arrives, or is in flight,
    while the core is in reset waits and is carried out after the core leaves
    reset, on the reset values (a request whose ``reg_ack`` the host had not
-   yet seen is carried out again). An RE offered in the first cycle after
+   yet seen is carried out again). An acknowledge already on its way when
+   ``rst_n`` falls can still raise ``reg_ack`` on the first three edges of
+   ``host_clk`` after the fall, with the read data from before the reset.
+   Such a request, and one whose ``reg_ack`` rose less than one host cycle
+   before the fall, is carried out again after the reset, so a write still
+   holds. An RE offered in the first cycle after
    ``rst_n`` rises is held by ``re_ready`` low and taken once ``re_ready``
    rises. The host side is not affected.
 

@@ -3,6 +3,7 @@ module ctrl_regs
   import langkawi_pkg::*;
 (
   input  logic                clk,
+  input  logic                port_rst,                // early copy of rst, for core_ack
   input  logic                rst,
 
   // REGISTER ACCESS
@@ -77,28 +78,41 @@ module ctrl_regs
   logic       ack_q;
   logic       arm_wait_q;                  // arm written, start conditions being withdrawn
   logic [1:0] arm_delay_q;
+  logic [2:0] settle_q;                    // cycles since the core left reset, up to 7
   logic       access;
   logic       write_access;
   logic       arm_access;
   logic       arm_load;
 
   // An arm is carried out four cycles after its write. In those cycles the RE start window closes, so
-  // that an occasion that starts meanwhile sees one armed set from its first RE on.
-  assign access = core_req & ~ack_q & ~arm_wait_q;
+  // that an occasion that starts meanwhile sees one armed set from its first RE on. No request is taken
+  // in the first 7 cycles after a core reset, because the host may still be sampling core_rdata for an
+  // acknowledge sent before the reset while the core carries the same request out again.
+  assign access = core_req & ~ack_q & ~arm_wait_q & (settle_q == 3'd7);
   assign write_access = access & core_write;
   assign arm_access = write_access & (core_addr == ADDR_CTRL) & core_wdata[0];
   assign arm_load = arm_wait_q & (arm_delay_q == 2'd3);
 
+  // The acknowledge falls with the early reset, so that the host sees it low from the edge on which
+  // the rest of the core enters reset.
+  always_ff @(posedge clk) begin
+    if (port_rst) begin
+      ack_q <= 1'b0;
+    end else if ((access && !arm_access) || arm_load) begin
+      ack_q <= 1'b1;
+    end else if (!core_req) begin
+      ack_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      ack_q <= 1'b0;
       arm_wait_q <= 1'b0;
       arm_delay_q <= 2'd0;
+      settle_q <= 3'd0;
     end else begin
-      if ((access && !arm_access) || arm_load) begin
-        ack_q <= 1'b1;
-      end else if (!core_req) begin
-        ack_q <= 1'b0;
+      if (settle_q != 3'd7) begin
+        settle_q <= settle_q + 3'd1;
       end
       if (arm_access) begin
         arm_wait_q <= 1'b1;
@@ -453,10 +467,9 @@ module ctrl_regs
     endcase
   end
 
+  // Read data has no reset, so that a core reset never moves what the host may be sampling.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      core_rdata <= '0;
-    end else if (access && !core_write) begin
+    if (access && !core_write) begin
       core_rdata <= read_value;
     end
   end

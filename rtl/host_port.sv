@@ -24,11 +24,14 @@ module host_port (
 );
 
   // HOST REGISTERS
-  logic        request_q;                  // request passed to the core, until its acknowledge returns
+  logic        request_q;                  // request passed to the core, until its acknowledge is confirmed
+  logic        answered_q;                 // reg_ack given for the request that request_q still holds
+  logic [1:0]  confirm_q;                  // host cycles with the acknowledge seen since reg_ack rose
   logic        ack_q;
   logic        host_ack;
   logic        accept;
   logic        done;
+  logic        retire;
   logic        write_q;
   logic [7:0]  addr_q;
   logic [31:0] wdata_q;
@@ -36,16 +39,38 @@ module host_port (
 
   // A request is passed on only once the core has dropped the previous acknowledge, which also holds
   // back a request that follows a host reset until the core has finished the interrupted handshake.
+  // The early reset also stops done, so that reg_rdata holds from the edge on which reg_ack falls.
   assign accept = reg_req & ~request_q & ~ack_q & ~host_ack & ~host_rst;
-  assign done = request_q & host_ack & ~host_rst;
+  assign done = request_q & ~answered_q & host_ack & ~host_port_rst & ~host_rst;
+
+  // A core reset can clear the acknowledge after the host has sampled it, and a write carried out
+  // before that reset is then lost. The request is therefore held for four host cycles after reg_ack
+  // rises, until a sample of the acknowledge that a core reset would have cleared if rst_n fell before
+  // the host saw reg_ack. An acknowledge that falls while the request is up can only come from a core
+  // reset, so the request then stays up and the core carries it out again once it leaves reset.
+  assign retire = request_q & answered_q & host_ack & (confirm_q == 2'd3) & ~host_rst;
 
   always_ff @(posedge host_clk) begin
     if (host_rst) begin
       request_q <= 1'b0;
-    end else if (accept) begin
-      request_q <= 1'b1;
-    end else if (done) begin
-      request_q <= 1'b0;
+      answered_q <= 1'b0;
+      confirm_q <= 2'd0;
+    end else begin
+      if (accept) begin
+        request_q <= 1'b1;
+      end else if (retire) begin
+        request_q <= 1'b0;
+      end
+      if (done) begin
+        answered_q <= 1'b1;
+      end else if (retire) begin
+        answered_q <= 1'b0;
+      end
+      if (done || !host_ack) begin
+        confirm_q <= 2'd0;
+      end else if (answered_q && confirm_q != 2'd3) begin
+        confirm_q <= confirm_q + 2'd1;
+      end
     end
   end
 

@@ -140,6 +140,7 @@ module langkawi_pdcch
 
   ctrl_regs u_ctrl_regs (
     .clk              (clk),
+    .port_rst         (port_rst),
     .rst              (rst),
     .core_req         (core_req),
     .core_write       (core_write),
