@@ -20,7 +20,7 @@ module ctrl_regs
   input  logic                err_short,
   input  logic                err_first,
   input  logic                occ_start,
-  input  logic                occ_done,
+  input  logic [7:0]          occ_completed,
   input  logic [15:0]         loop_freq,
   input  logic [15:0]         loop_abs,
   input  logic [15:0]         loop_theta1,
@@ -381,7 +381,6 @@ module ctrl_regs
   // STATUS
   logic       err_short_q;
   logic       err_first_q;
-  logic [7:0] completed_q;
   logic       clear_short;
   logic       clear_first;
 
@@ -393,13 +392,9 @@ module ctrl_regs
     if (rst) begin
       err_short_q <= 1'b0;
       err_first_q <= 1'b0;
-      completed_q <= 8'd0;
     end else begin
       err_short_q <= err_short | (err_short_q & ~clear_short);
       err_first_q <= err_first | (err_first_q & ~clear_first);
-      if (occ_done) begin
-        completed_q <= completed_q + 8'd1;
-      end
     end
   end
 
@@ -430,7 +425,7 @@ module ctrl_regs
     read_value = '0;
     case (core_addr)
       ADDR_STATUS: begin
-        read_value = {8'd0, completed_q, 6'd0, err_first_q, err_short_q, 3'd0, seq_ready, armed_q, seq_state};
+        read_value = {8'd0, occ_completed, 6'd0, err_first_q, err_short_q, 3'd0, seq_ready, armed_q, seq_state};
       end
       ADDR_OCC_CFG: begin
         read_value = {17'd0, slot_s, start_s, 2'd0, symbols_s};

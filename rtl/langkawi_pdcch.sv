@@ -125,7 +125,7 @@ module langkawi_pdcch
   logic                   seq_ready;
   logic                   err_short;
   logic                   err_first;
-  logic                   occ_done;
+  logic [7:0]             occ_completed;       // occasions completed, modulo 256
   logic                   freq_write;
   logic                   abs_write;
   logic [15:0]            host_phase;
@@ -153,7 +153,7 @@ module langkawi_pdcch
     .err_short        (err_short),
     .err_first        (err_first),
     .occ_start        (occ_start),
-    .occ_done         (occ_done),
+    .occ_completed    (occ_completed),
     .loop_freq        (loop_freq),
     .loop_abs         (loop_abs),
     .loop_theta1      (loop_theta1),
@@ -255,7 +255,7 @@ module langkawi_pdcch
     .next_ready       (next_ready),
     .seq_state        (seq_state),
     .seq_ready        (seq_ready),
-    .occ_done         (occ_done)
+    .occ_completed    (occ_completed)
   );
 
   intake u_intake (

@@ -44,7 +44,7 @@ module occasion_seq
   output logic        next_ready,
   output logic [2:0]  seq_state,
   output logic        seq_ready,
-  output logic        occ_done
+  output logic [7:0]  occ_completed
 );
 
   typedef enum logic [2:0] {
@@ -62,9 +62,10 @@ module occasion_seq
   } prep_t;
 
   // OCCASION STATE
-  state_t state_q;
-  state_t state_next;
-  logic   done;
+  state_t     state_q;
+  state_t     state_next;
+  logic       done;
+  logic [7:0] completed_q;                 // occasions completed, modulo 256
 
   // An occasion that ends or is aborted leaves the state at ARMED when another arm is pending.
   state_t rest_state;
@@ -118,17 +119,22 @@ module occasion_seq
     endcase
   end
 
+  // The completed count moves on the edge that leaves DRAIN or RECEIVE, so that a STATUS read never
+  // sees the new state with the old count.
   always_ff @(posedge clk) begin
     if (rst) begin
       state_q <= IDLE;
-      occ_done <= 1'b0;
+      completed_q <= 8'd0;
     end else begin
       state_q <= state_next;
-      occ_done <= done;
+      if (done) begin
+        completed_q <= completed_q + 8'd1;
+      end
     end
   end
 
   assign seq_state = state_q;
+  assign occ_completed = completed_q;
 
   // SEQUENCE PREPARATION
   // The generator that is not serving holds either the next symbol of the occasion in flight or, once
@@ -210,10 +216,13 @@ module occasion_seq
   end
 
   // START CONDITIONS
+  // STATUS drops the ready flag on the edge that leaves ARMED, so it ignores the start in flight.
+  logic sequence_ready;
   logic ready_first;
 
-  assign ready_first = arm_pending_q & arm_counted & (kind_q == PREP_FIRST) & prepared & ~arm_request & ~arm_pulse
-                       & ~gold_sym_start;
+  assign sequence_ready = arm_pending_q & arm_counted & (kind_q == PREP_FIRST) & prepared & ~arm_request
+                          & ~arm_pulse;
+  assign ready_first = sequence_ready & ~gold_sym_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -221,7 +230,7 @@ module occasion_seq
       intake_ready <= 1'b0;
       next_ready <= 1'b0;
     end else begin
-      seq_ready <= ready_first;
+      seq_ready <= sequence_ready;
       intake_ready <= ready_first & (state_q == ARMED);
       next_ready <= (kind_q == PREP_NEXT) & prepared & ~gold_sym_start & ~occ_abort;
     end
