@@ -237,10 +237,11 @@ module occasion_seq
   end
 
   // CHECKS
+  // Symbol 1 of a starting occasion is prepared from the armed set, which no arm may have changed.
   always_ff @(posedge clk) begin
     if (check_enable) begin
       assert (!gold_sym_start || (gold_prep_ready && kind_q != PREP_NONE));
-      assert (!(gold_sym_start && arm_pulse));
+      assert (!(gold_sym_start && kind_q == PREP_FIRST && arm_pulse));
     end
   end
 
