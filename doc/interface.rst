@@ -64,6 +64,8 @@ first RE of the first symbol of an occasion and is ignored without
 * high while an occasion is receiving, except after the last RE of a symbol
   while the next symbol's scrambling sequence is still being prepared (which
   only a carrier of fewer than 27 PRBs can cause),
+* low in the cycle after an RE that aborts the occasion while another
+  occasion is armed,
 * otherwise low while an occasion is armed and either the previous occasion
   has not sent its last LLR beat or the first symbol's scrambling sequence is
   still being prepared (at most 320 cycles after the arm), and high in every

@@ -308,13 +308,20 @@ module intake
   // port_rst clears re_ready a cycle before the rest of the core enters reset. After the release the
   // state that re_ready is formed from keeps its reset values for one more cycle, so re_ready cannot
   // rise before the core has left reset.
+  // A transfer that aborts the occasion is looked at ahead as well. The RE after it cannot start the
+  // armed occasion, whose start conditions are formed from the state after the abort, so re_ready
+  // falls and that RE waits for them.
   logic ready_taken;                       // next re_ready after a transfer
+  logic abort_next;                        // the transfer aborts the occasion
 
   assign ready_taken = one_left_next ? ready_after : ready_now;
+  assign abort_next = re_sos & receiving_next & (re_first | in_symbol_next);
 
   always_ff @(posedge clk) begin
     if (port_rst) begin
       ready_q <= 1'b0;
+    end else if (transfer && abort_next) begin
+      ready_q <= ~armed;
     end else if (transfer) begin
       ready_q <= ready_taken;
     end else begin
