@@ -66,6 +66,9 @@ first RE of the first symbol of an occasion and is ignored without
   only a carrier of fewer than 27 PRBs can cause),
 * low in the cycle after an RE that aborts the occasion while another
   occasion is armed,
+* low while an occasion is armed and the loop updates of the occasion before
+  it are still being made (at most 29 cycles after the last RE of its last
+  complete symbol),
 * otherwise low while an occasion is armed and either the previous occasion
   has not sent its last LLR beat or the first symbol's scrambling sequence is
   still being prepared (at most 320 cycles after the arm), and high in every

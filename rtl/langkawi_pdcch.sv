@@ -216,6 +216,7 @@ module langkawi_pdcch
   logic        dmrs_b;
   logic        intake_ready;
   logic        next_ready;
+  logic        theta_valid;                // a loop update was made
   logic        buf_write;
   logic [11:0] buf_address;
   logic [127:0] buf_data;
@@ -244,6 +245,9 @@ module langkawi_pdcch
     .rx_done          (rx_done),
     .drain_first      (drain_first),
     .drain_last       (drain_last),
+    .sym_end          (sym_end),
+    .sym_index        (sym_index),
+    .loop_update      (theta_valid),
     .gold_sym_start   (gold_sym_start),
     .gold_prep_start  (gold_prep_start),
     .gold_prep_slot   (gold_prep_slot),
@@ -404,7 +408,6 @@ module langkawi_pdcch
   logic [1:0]  phi_index;
   logic        phi_zero;
   logic [15:0] phi;
-  logic        theta_valid;
   logic [1:0]  theta_index;
   logic [15:0] theta;
   logic        phasor_valid;

@@ -29,6 +29,9 @@ module occasion_seq
   input  logic        rx_done,
   input  logic        drain_first,
   input  logic        drain_last,
+  input  logic        sym_end,
+  input  logic [1:0]  sym_index,
+  input  logic        loop_update,
 
   // GOLD SEQUENCE
   input  logic        gold_sym_start,
@@ -136,6 +139,25 @@ module occasion_seq
   assign seq_state = state_q;
   assign occ_completed = completed_q;
 
+  // LOOP UPDATES OWED
+  // Every complete symbol after the first gives one loop update, also in an empty or aborted occasion.
+  // The next occasion may start only once they have all been made, because it clears THETA and PHI and
+  // takes FREQ as it stands.
+  logic [1:0] owed_q;
+  logic       owed_add;
+
+  assign owed_add = sym_end & (sym_index != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owed_q <= 2'd0;
+    end else if (owed_add && !loop_update) begin
+      owed_q <= owed_q + 2'd1;
+    end else if (loop_update && !owed_add) begin
+      owed_q <= owed_q - 2'd1;
+    end
+  end
+
   // SEQUENCE PREPARATION
   // The generator that is not serving holds either the next symbol of the occasion in flight or, once
   // the final symbol is being served, symbol 0 of the armed occasion.
@@ -231,7 +253,7 @@ module occasion_seq
       next_ready <= 1'b0;
     end else begin
       seq_ready <= sequence_ready;
-      intake_ready <= ready_first & (state_q == ARMED);
+      intake_ready <= ready_first & (state_q == ARMED) & (owed_q == 2'd0);
       next_ready <= (kind_q == PREP_NEXT) & prepared & ~gold_sym_start & ~occ_abort;
     end
   end
@@ -242,6 +264,8 @@ module occasion_seq
     if (check_enable) begin
       assert (!gold_sym_start || (gold_prep_ready && kind_q != PREP_NONE));
       assert (!(gold_sym_start && kind_q == PREP_FIRST && arm_pulse));
+      assert (!(loop_update && owed_q == 2'd0));
+      assert (owed_q != 2'd3);
     end
   end
 

@@ -28,15 +28,13 @@ module phase_loop (
 );
 
   // PIPELINE FLAGS
-  // An occasion start drops a loop update still in flight, because THETA and
-  // PHI then belong to the new occasion.
   logic       error_valid;
   logic       product_valid;
   logic [4:0] gap_valid;
   logic       gated_clk;
 
   always_ff @(posedge clk) begin
-    if (rst || occ_start) begin
+    if (rst) begin
       error_valid <= 1'b0;
       product_valid <= 1'b0;
       theta_valid <= 1'b0;
@@ -166,7 +164,7 @@ module phase_loop (
       frequency <= 16'd0;
     end else if (freq_write) begin
       frequency <= host_value;
-    end else if (product_valid && !frequency_dirty && !occ_start) begin
+    end else if (product_valid && !frequency_dirty) begin
       frequency <= frequency_sum[30:15];
     end
   end
@@ -243,9 +241,11 @@ module phase_loop (
   end
 
   // CHECKS
+  // An occasion starts only after the updates of the one before it have been made.
   always_ff @(posedge clk) begin
     if (check_enable) begin
       assert (!phi_valid || (phi_index == 2'd1) || (phi_index == 2'd2));
+      assert (!(occ_start && (phi_valid || error_valid || product_valid || (|gap_valid))));
     end
   end
 
