@@ -65,10 +65,13 @@ first RE of the first symbol of an occasion and is ignored without
 * high while an occasion is receiving, except after the last RE of a symbol
   while the next symbol's scrambling sequence is still being prepared (which
   only a carrier of fewer than 27 PRBs can cause),
+* low in the cycle after an RE that aborts the occasion while another
+  occasion is armed,
 * otherwise low while an occasion is armed and one of these holds:
 
   * the previous occasion has not sent its last LLR beat,
-  * the occasion before the armed one still has loop updates to make,
+  * the occasion before the armed one still has loop updates to make (at
+    most 29 cycles after the last RE of its last complete symbol),
   * the armed occasion's first scrambling sequence is still being prepared
     (at most 320 cycles after the latest of the arm's ``reg_ack``, the start
     of the final symbol of the occasion in flight and its abort),
@@ -280,7 +283,12 @@ carried out once.
    counters are cleared. A register request that arrives, or is in flight,
    while the core is in reset waits and is carried out after the core leaves
    reset, on the reset values (a request whose ``reg_ack`` the host had not
-   yet seen is carried out again). An RE offered in the first cycle after
+   yet seen is carried out again). An acknowledge already on its way when
+   ``rst_n`` falls can still raise ``reg_ack`` on the first three edges of
+   ``host_clk`` after the fall, with the read data from before the reset.
+   Such a request, and one whose ``reg_ack`` rose less than one host cycle
+   before the fall, is carried out again after the reset, so a write still
+   holds. An RE offered in the first cycle after
    ``rst_n`` rises is held by ``re_ready`` low and taken once ``re_ready``
    rises. The host side is not affected.
 

@@ -125,7 +125,7 @@ module langkawi_pdcch
   logic                   seq_ready;
   logic                   err_short;
   logic                   err_first;
-  logic                   occ_done;
+  logic [7:0]             occ_completed;       // occasions completed, modulo 256
   logic                   freq_write;
   logic                   abs_write;
   logic [15:0]            host_phase;
@@ -140,6 +140,7 @@ module langkawi_pdcch
 
   ctrl_regs u_ctrl_regs (
     .clk              (clk),
+    .port_rst         (port_rst),
     .rst              (rst),
     .core_req         (core_req),
     .core_write       (core_write),
@@ -152,7 +153,7 @@ module langkawi_pdcch
     .err_short        (err_short),
     .err_first        (err_first),
     .occ_start        (occ_start),
-    .occ_done         (occ_done),
+    .occ_completed    (occ_completed),
     .loop_freq        (loop_freq),
     .loop_abs         (loop_abs),
     .loop_theta1      (loop_theta1),
@@ -215,6 +216,7 @@ module langkawi_pdcch
   logic        dmrs_b;
   logic        intake_ready;
   logic        next_ready;
+  logic        theta_valid;                // a loop update was made
   logic        buf_write;
   logic [11:0] buf_address;
   logic [127:0] buf_data;
@@ -243,6 +245,9 @@ module langkawi_pdcch
     .rx_done          (rx_done),
     .drain_first      (drain_first),
     .drain_last       (drain_last),
+    .sym_end          (sym_end),
+    .sym_index        (sym_index),
+    .loop_update      (theta_valid),
     .gold_sym_start   (gold_sym_start),
     .gold_prep_start  (gold_prep_start),
     .gold_prep_slot   (gold_prep_slot),
@@ -254,7 +259,7 @@ module langkawi_pdcch
     .next_ready       (next_ready),
     .seq_state        (seq_state),
     .seq_ready        (seq_ready),
-    .occ_done         (occ_done)
+    .occ_completed    (occ_completed)
   );
 
   intake u_intake (
@@ -403,7 +408,6 @@ module langkawi_pdcch
   logic [1:0]  phi_index;
   logic        phi_zero;
   logic [15:0] phi;
-  logic        theta_valid;
   logic [1:0]  theta_index;
   logic [15:0] theta;
   logic        phasor_valid;

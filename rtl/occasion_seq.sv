@@ -29,6 +29,9 @@ module occasion_seq
   input  logic        rx_done,
   input  logic        drain_first,
   input  logic        drain_last,
+  input  logic        sym_end,
+  input  logic [1:0]  sym_index,
+  input  logic        loop_update,
 
   // GOLD SEQUENCE
   input  logic        gold_sym_start,
@@ -44,7 +47,7 @@ module occasion_seq
   output logic        next_ready,
   output logic [2:0]  seq_state,
   output logic        seq_ready,
-  output logic        occ_done
+  output logic [7:0]  occ_completed
 );
 
   typedef enum logic [2:0] {
@@ -62,9 +65,10 @@ module occasion_seq
   } prep_t;
 
   // OCCASION STATE
-  state_t state_q;
-  state_t state_next;
-  logic   done;
+  state_t     state_q;
+  state_t     state_next;
+  logic       done;
+  logic [7:0] completed_q;                 // occasions completed, modulo 256
 
   // An occasion that ends or is aborted leaves the state at ARMED when another arm is pending.
   state_t rest_state;
@@ -118,17 +122,41 @@ module occasion_seq
     endcase
   end
 
+  // The completed count moves on the edge that leaves DRAIN or RECEIVE, so that a STATUS read never
+  // sees the new state with the old count.
   always_ff @(posedge clk) begin
     if (rst) begin
       state_q <= IDLE;
-      occ_done <= 1'b0;
+      completed_q <= 8'd0;
     end else begin
       state_q <= state_next;
-      occ_done <= done;
+      if (done) begin
+        completed_q <= completed_q + 8'd1;
+      end
     end
   end
 
   assign seq_state = state_q;
+  assign occ_completed = completed_q;
+
+  // LOOP UPDATES OWED
+  // Every complete symbol after the first gives one loop update, also in an empty or aborted occasion.
+  // The next occasion may start only once they have all been made, because it clears THETA and PHI and
+  // takes FREQ as it stands.
+  logic [1:0] owed_q;
+  logic       owed_add;
+
+  assign owed_add = sym_end & (sym_index != 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owed_q <= 2'd0;
+    end else if (owed_add && !loop_update) begin
+      owed_q <= owed_q + 2'd1;
+    end else if (loop_update && !owed_add) begin
+      owed_q <= owed_q - 2'd1;
+    end
+  end
 
   // SEQUENCE PREPARATION
   // The generator that is not serving holds either the next symbol of the occasion in flight or, once
@@ -210,10 +238,13 @@ module occasion_seq
   end
 
   // START CONDITIONS
+  // STATUS drops the ready flag on the edge that leaves ARMED, so it ignores the start in flight.
+  logic sequence_ready;
   logic ready_first;
 
-  assign ready_first = arm_pending_q & arm_counted & (kind_q == PREP_FIRST) & prepared & ~arm_request & ~arm_pulse
-                       & ~gold_sym_start;
+  assign sequence_ready = arm_pending_q & arm_counted & (kind_q == PREP_FIRST) & prepared & ~arm_request
+                          & ~arm_pulse;
+  assign ready_first = sequence_ready & ~gold_sym_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -221,17 +252,20 @@ module occasion_seq
       intake_ready <= 1'b0;
       next_ready <= 1'b0;
     end else begin
-      seq_ready <= ready_first;
-      intake_ready <= ready_first & (state_q == ARMED);
+      seq_ready <= sequence_ready;
+      intake_ready <= ready_first & (state_q == ARMED) & (owed_q == 2'd0);
       next_ready <= (kind_q == PREP_NEXT) & prepared & ~gold_sym_start & ~occ_abort;
     end
   end
 
   // CHECKS
+  // Symbol 1 of a starting occasion is prepared from the armed set, which no arm may have changed.
   always_ff @(posedge clk) begin
     if (check_enable) begin
       assert (!gold_sym_start || (gold_prep_ready && kind_q != PREP_NONE));
-      assert (!(gold_sym_start && arm_pulse));
+      assert (!(gold_sym_start && kind_q == PREP_FIRST && arm_pulse));
+      assert (!(loop_update && owed_q == 2'd0));
+      assert (owed_q != 2'd3);
     end
   end
 
