@@ -14,8 +14,9 @@ FLOW_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/base
 FLOW_OBJECTS = $(FLOW_WORK)/objects/asap7/langkawi_pdcch/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/langkawi_pdcch/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
-LLR3_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/llr3
-FINAL_RESULTS = $(LLR3_RESULTS)
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/eco
+ECO2_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/eco2
+FINAL_RESULTS = $(ECO2_RESULTS)
 
 # The platform config overwrites DONT_USE_CELLS, so the full list goes on the command line. DFFHQx4 has
 # no scan twin, and barring it makes synthesis map every register to DFFHQN.
@@ -27,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place place-repair cts grt route final eco gds final-gds early flow-vars check-floorplan check-floorplan-bad ir-sources FORCE
+.PHONY: synth floorplan place place-repair cts grt route final close gds final-gds early flow-vars check-floorplan check-floorplan-bad ir-sources FORCE
 
 synth: $(FLOW_RESULTS)/1_2_yosys.v
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -36,7 +37,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
-eco: $(LLR3_RESULTS)/6_final.odb
+close: $(ECO2_RESULTS)/6_final.odb
 gds final-gds: $(FINAL_RESULTS)/6_final.gds
 
 flow-vars:
@@ -87,86 +88,59 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.st
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-# RELEASE 1.2
-# Release 1.2 is the functional ECO's start. Its files are taken from its commit into a folder of their
-# own, and its make builds its routed and closed database there as it did for R12: release 1.1's
-# database from that release's commit, then release 1.2's functional ECO on it. Release 1.2's make takes
-# release 1.1's files by git archive, which finds no repository in a folder taken from a commit, so this
-# make puts them in place first, where release 1.2's make looks for them. Each sub-make gets a clean
-# environment, so that no variable of this make reaches it.
-START_COMMIT = 5caf315b8943d01a1f484eb3f51543e016b6cc20
-START_HOME = build/release-1.2
-START_WORK = $(START_HOME)/build/flow
-START_BASE = $(START_WORK)/results/asap7/langkawi_pdcch/base
-START_RESULTS = $(START_WORK)/results/asap7/langkawi_pdcch/llr6
-# Release 1.1, whose floorplan and scan chains releases 1.2 and 1.3 keep
-ORIGIN_COMMIT = 19f61a64eaa67fb05c0457f05dd1439e07fdd457
-ORIGIN_HOME = $(START_HOME)/build/release-1.1
-ORIGIN_WORK = $(ORIGIN_HOME)/build/flow
-ORIGIN_BASE = $(ORIGIN_WORK)/results/asap7/langkawi_pdcch/base
+# CLOSING REPAIR
+# The last stage mends the routed database with its extracted parasitics at the slow and fast
+# corners, reroutes what it changed, and hands the result to the flow's final stage as a variant of
+# its own, which extracts it, writes its DEF and netlist and streams its GDS. It runs in two rounds.
+# The first also edits the clock tree (root delay, late leaves), and the second starts from the
+# first one's extraction, so that a register behind a moved leaf is timed with its new wires: on R09
+# the first round's session had put one scan shift path above 0 that sign-off read 0.22 ps short at FF.
+# Sign-off, the hand-off views and the project's own checks read the second round's variant.
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+ECO2_ORFS = $(ORFS) FLOW_VARIANT=eco2
+ECO_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/eco
+ECO2_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/eco2
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/base
 
-.PHONY: start
-
-start: $(START_RESULTS)/6_final.odb
-
-$(START_HOME)/commit:
-	rm -rf $(START_HOME)
-	mkdir -p $(START_HOME) $(ORIGIN_HOME)
-	git archive $(START_COMMIT) | tar -x -C $(START_HOME)
-	git archive $(ORIGIN_COMMIT) | tar -x -C $(ORIGIN_HOME)
-	echo $(ORIGIN_COMMIT) > $(ORIGIN_HOME)/commit
-	echo $(START_COMMIT) > $@
-
-$(START_RESULTS)/6_final.odb: $(START_HOME)/commit FORCE
-	test "$$(cat $(START_HOME)/commit)" = $(START_COMMIT)
-	test "$$(cat $(ORIGIN_HOME)/commit)" = $(ORIGIN_COMMIT)
-	cd $(START_HOME) && env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS FLOW_HOME=$(FLOW_HOME) $(MAKE) --no-print-directory start eco
-
-# FUNCTIONAL ECO
-# Release 1.3 corrects release 1.2's reset value of LLR_SCALE's offset on release 1.2's routed and
-# closed database, which keeps its outline, pins, clock tree and placement, and adds a field of spare
-# cells for later metal-only changes. The stage compares the start's synthesized netlist with the new
-# RTL's, puts the new gates of each changed endpoint beside it, places the spare field in free sites,
-# reroutes what changed, and times and mends it on parasitics extracted in the same session. It is a
-# variant of its own, whose final stage extracts it, writes its DEF and netlist and streams its GDS.
-LLR3_ORFS = $(ORFS) FLOW_VARIANT=llr3
-LLR3_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/llr3
-LLR3_WORK = $(FLOW_WORK)/llr3
-
-# SPARE_PREFIX = spare_ adds the spare field (flow/spare_cells.tcl), every spare's name starting with it.
-# Release 1.3 is built without it: on R13's tries the router left 91 to 94 markers between the spares'
-# tie nets and start nets (runs/r13_erratum_eco.rst).
-SPARE_PREFIX =
-
-STAGE_FILES_llr3 = flow/functional_eco.tcl flow/eco_dump.tcl flow/eco_patch.py flow/eco_extract.tcl flow/spare_cells.tcl
-
-$(LLR3_RESULTS)/6_1_fill.odb: $(START_RESULTS)/6_final.odb $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_STAMPS)/llr3.stamp
-	mkdir -p $(LLR3_RESULTS) $(LLR3_REPORTS)
-	ECO_START_DB=$(abspath $(START_RESULTS)/6_final.odb) \
-	ECO_START_SDC=$(abspath $(START_RESULTS)/6_final.sdc) \
-	ECO_START_SPEF=$(abspath $(START_RESULTS)/6_final.spef) \
-	ECO_START_NETLIST=$(abspath $(START_BASE)/1_2_yosys.v) \
-	ECO_NEW_NETLIST=$(abspath $(FLOW_RESULTS)/1_2_yosys.v) \
-	ECO_WORK=$(abspath $(LLR3_WORK)) \
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco.stamp
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	ECO_START_DB=$(abspath $(FLOW_RESULTS)/6_final.odb) \
+	ECO_START_SDC=$(abspath $(FLOW_RESULTS)/6_final.sdc) \
+	ECO_START_SPEF=$(abspath $(FLOW_RESULTS)/6_final.spef) \
+	ECO_START_DRC=$(abspath $(FLOW_REPORTS)/5_route_drc.rpt) \
 	ECO_DB=$(abspath $@) \
-	ECO_DRC=$(abspath $(LLR3_REPORTS)/6_0_eco_drc.rpt) \
-	ECO_PREFIX=llr3 \
-	ECO_SPARE_PREFIX=$(SPARE_PREFIX) \
-	$(LLR3_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	cp $(START_RESULTS)/6_final.sdc $(LLR3_RESULTS)/6_1_fill.sdc
+	ECO_DRC=$(abspath $(ECO_REPORTS)/6_0_eco_drc.rpt) \
+	ECO_CLOCK_EDITS=1 ECO_PREFIX=eco \
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
-$(LLR3_RESULTS)/6_final.odb: $(LLR3_RESULTS)/6_1_fill.odb
-	cp $(LLR3_RESULTS)/6_1_fill.sdc $(LLR3_RESULTS)/6_final.sdc
-	$(LLR3_ORFS) do-6_report
+STAGE_FILES_eco = flow/eco.tcl
+STAGE_FILES_eco2 = flow/eco.tcl
 
-$(LLR3_RESULTS)/6_final.gds: $(LLR3_RESULTS)/6_final.odb
-	$(LLR3_ORFS) do-gds
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
+
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco2.stamp
+	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS)
+	ECO_START_DB=$(abspath $(ECO_RESULTS)/6_final.odb) \
+	ECO_START_SDC=$(abspath $(ECO_RESULTS)/6_final.sdc) \
+	ECO_START_SPEF=$(abspath $(ECO_RESULTS)/6_final.spef) \
+	ECO_START_DRC=$(abspath $(ECO_REPORTS)/6_0_eco_drc.rpt) \
+	ECO_DB=$(abspath $@) \
+	ECO_DRC=$(abspath $(ECO2_REPORTS)/6_0_eco_drc.rpt) \
+	ECO_CLOCK_EDITS=0 ECO_PREFIX=eco2 \
+	$(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+
+$(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/6_1_fill.odb
+	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
+	$(ECO2_ORFS) do-6_report
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.odb
+	$(ECO2_ORFS) do-gds
 
 # HAND-OFF VIEWS
-# The ECOs keep release 1.1's floorplan and scan chains, so the views and the checks of the final
-# database take them from there. The spare cells' list is written from the final database.
-HANDOFF_FLOORPLAN = $(ORIGIN_WORK)/floorplan.json
-HANDOFF_SCAN_CHAINS = $(ORIGIN_WORK)/scan_chains.json
 include scripts/handoff.mk
 
 # The placed database as sign-off reads it before routing.
@@ -249,9 +223,7 @@ signoff: handoff
 	test $$checks = 0 && test $$verdict = 0
 
 # LAYOUT PICTURE
-# runs/layout.png is written by this target from the latest database, with the functional ECO's cells
-# (red) and the spare cells (cyan) marked when that is the ECO's.
+# runs/layout.png is written by this target from the latest database.
 picture:
-	$(OPENROAD) -python -exit -no_splash scripts/layout_picture.py boxes $(CHECK_LATEST_DB) $(FLOW_WORK)/layout_boxes.txt \
-		$(if $(filter $(FINAL_RESULTS)/%,$(CHECK_LATEST_DB)),llr3_ $(SPARE_PREFIX))
+	$(OPENROAD) -python -exit -no_splash scripts/layout_picture.py boxes $(CHECK_LATEST_DB) $(FLOW_WORK)/layout_boxes.txt
 	$(PYTHON_EXE) scripts/layout_picture.py draw $(FLOW_WORK)/layout_boxes.txt runs/layout.png

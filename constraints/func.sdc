@@ -86,18 +86,21 @@ if {![llength $request_sync] || ![llength $ack_sync]} {
   error "the host port synchronizers are missing"
 }
 
-# The request toggle enters the core domain, and the acknowledge toggle the host domain, through
-# two-flop synchronizers. The bound keeps each first stage within one core period of its source, and
-# hold is not checked between the asynchronous clocks.
+# The request and the acknowledge are the levels of a four-phase handshake. The request enters the
+# core domain, and the acknowledge the host domain, through two-flop synchronizers. The bound keeps
+# each first stage within one core period of its source, and hold is not checked between the
+# asynchronous clocks.
 set_max_delay 904.2 -ignore_clock_latency -from [get_clocks host_clk] -to $request_sync
 set_false_path -hold -from [get_clocks host_clk] -to $request_sync
 set_max_delay 904.2 -ignore_clock_latency -from [get_clocks clk] -to $ack_sync
 set_false_path -hold -from [get_clocks clk] -to $ack_sync
 
-# Address, write data and the write flag stay still from the request until the acknowledge, and the
-# read data from the acknowledge until the next request. Each side takes them only after its
-# synchronizer has passed the toggle, so they are bounded like the toggles. Synthesis names the
-# holding registers after the signals they drive, so they are taken by clock.
+# Address, write data and the write flag stay still while the host holds its request. The read data
+# is loaded as the core raises its acknowledge and changes only when the core carries out a later
+# read, which waits until the host has dropped its request, and after a core reset waits 7 more
+# cycles, by which time the host has taken it. Each side takes them only after its synchronizer has
+# passed the other side's level, so they are bounded like the levels. Synthesis names the holding
+# registers after the signals they drive, so they are taken by clock.
 set_max_delay 904.2 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks clk]
 set_max_delay 904.2 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]

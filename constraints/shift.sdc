@@ -17,9 +17,10 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # TEST CONTROLS
-# Shift holds the scan enable and the reset bypass high. The tester keeps both reset pins inactive
-# while it shifts, and with the bypass they would otherwise reach the registers and reg_ack directly.
-set_case_analysis 1 [get_ports scan_en]
+# Shift holds the reset bypass high. The scan enable stays free and is timed from its port under the
+# scan budget, because the tester moves it at shift speed between shift and capture, so the paths
+# through both inputs of every scan mux are timed. The tester keeps both reset pins inactive while it
+# shifts, and with the bypass they would otherwise reach the registers and reg_ack directly.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports host_rst_n]
@@ -79,18 +80,21 @@ if {![llength $request_sync] || ![llength $ack_sync]} {
   error "the host port synchronizers are missing"
 }
 
-# The request toggle enters the core domain, and the acknowledge toggle the host domain, through
-# two-flop synchronizers. The bound keeps each first stage within one core period of its source, and
-# hold is not checked between the asynchronous clocks.
+# The request and the acknowledge are the levels of a four-phase handshake. The request enters the
+# core domain, and the acknowledge the host domain, through two-flop synchronizers. The bound keeps
+# each first stage within one core period of its source, and hold is not checked between the
+# asynchronous clocks.
 set_max_delay 904.2 -ignore_clock_latency -from [get_clocks host_clk] -to $request_sync
 set_false_path -hold -from [get_clocks host_clk] -to $request_sync
 set_max_delay 904.2 -ignore_clock_latency -from [get_clocks clk] -to $ack_sync
 set_false_path -hold -from [get_clocks clk] -to $ack_sync
 
-# Address, write data and the write flag stay still from the request until the acknowledge, and the
-# read data from the acknowledge until the next request. Each side takes them only after its
-# synchronizer has passed the toggle, so they are bounded like the toggles. Synthesis names the
-# holding registers after the signals they drive, so they are taken by clock.
+# Address, write data and the write flag stay still while the host holds its request. The read data
+# is loaded as the core raises its acknowledge and changes only when the core carries out a later
+# read, which waits until the host has dropped its request, and after a core reset waits 7 more
+# cycles, by which time the host has taken it. Each side takes them only after its synchronizer has
+# passed the other side's level, so they are bounded like the levels. Synthesis names the holding
+# registers after the signals they drive, so they are taken by clock.
 set_max_delay 904.2 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks host_clk] -to [get_clocks clk]
 set_max_delay 904.2 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks host_clk]

@@ -7,8 +7,9 @@ from openroad import Design, Tech
 
 LIMIT = 0.10
 
-# The resizer names every buffer of its hold repair hold<N>, in the clock tree step and after routing.
-HOLD_NAME = re.compile(r"^hold\d+$")
+# The resizer names every buffer of its hold repair hold<N>, in the clock tree step and after routing,
+# and the closing repair names its own <round>_hold_<N> and <round>_port_hold_<N>.
+HOLD_NAME = re.compile(r"^(hold\d+|[A-Za-z0-9]+_(port_)?hold_\d+)$")
 PHYSICAL = ("BLOCK", "CORE_SPACER", "CORE_WELLTAP")
 
 
@@ -32,7 +33,7 @@ def main():
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
     print(f"check_hold_buffers.py: {args.odb}, areas from the LEF views, no timing corner; hold buffers are "
-          "the instances named hold<N>, standard cells leave out macros, taps and fillers")
+          "the instances named hold<N>, <round>_hold_<N> and <round>_port_hold_<N>, standard cells leave out macros, taps and fillers")
 
     cells = 0.0
     spare_area = 0.0

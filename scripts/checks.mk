@@ -6,13 +6,6 @@ CHECK_CELLS = $(CHECKS_WORK)/cells
 CHECK_TREE_DB = $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb) $(FLOW_RESULTS)/4_cts.odb)
 CHECK_LATEST_DB = $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb $(FLOW_RESULTS)/4_cts.odb) $(FLOW_RESULTS)/3_place.odb)
 CHECK_SPEF = $(if $(filter %/6_final.odb,$(CHECK_TREE_DB)),$(wildcard $(FINAL_RESULTS)/6_final.spef))
-# The final database keeps the start's floorplan and chains. Before it exists, the checks read the
-# flow's own placement, as in CI.
-CHECK_FLOORPLAN_DB = $(if $(wildcard $(FINAL_RESULTS)/6_final.odb),$(ORIGIN_BASE),$(FLOW_RESULTS))/2_floorplan.odb
-CHECK_SCAN_CHAINS = $(if $(filter $(FINAL_RESULTS)/%,$(CHECK_LATEST_DB)),$(ORIGIN_WORK),$(FLOW_WORK))/scan_chains.json
-# Where the final database holds a spare field, the shares are judged without it.
-CHECK_SPARES_TREE = $(if $(SPARE_PREFIX),$(if $(filter $(FINAL_RESULTS)/%,$(CHECK_TREE_DB)),--spares $(SPARE_PREFIX)))
-CHECK_SPARES_LATEST = $(if $(SPARE_PREFIX),$(if $(filter $(FINAL_RESULTS)/%,$(CHECK_LATEST_DB)),--spares $(SPARE_PREFIX)))
 
 CHECK_CLOCK = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl CLOCK_DB=$(CHECK_TREE_DB) CLOCK_SPEF=$(CHECK_SPEF) \
 	$(OPENROAD) -threads 8 -exit -no_splash scripts/check_clock.tcl
@@ -46,13 +39,13 @@ clock-levels:
 		$(OPENROAD) -threads 8 -exit -no_splash scripts/clock_levels.tcl
 
 check-hold-buffers:
-	$(CHECK_PYTHON) scripts/check_hold_buffers.py $(CHECK_TREE_DB) $(CHECK_SPARES_TREE)
+	$(CHECK_PYTHON) scripts/check_hold_buffers.py $(CHECK_TREE_DB)
 
 check-vt:
-	$(CHECK_PYTHON) scripts/check_vt.py $(CHECK_LATEST_DB) $(CHECK_SPARES_LATEST)
+	$(CHECK_PYTHON) scripts/check_vt.py $(CHECK_LATEST_DB)
 
 check-utilization:
-	$(CHECK_PYTHON) scripts/check_utilization.py $(CHECK_FLOORPLAN_DB)
+	$(CHECK_PYTHON) scripts/check_utilization.py $(FLOW_RESULTS)/2_floorplan.odb
 
 # The final netlist is run once the flow has written it.
 check-fourstate: check-cell-models
@@ -64,7 +57,7 @@ check-fourstate: check-cell-models
 	fi
 
 check-scan: check-cell-models
-	$(CHECK_PYTHON) scripts/check_scan.py $(CHECK_LATEST_DB) $(CHECK_SCAN_CHAINS) \
+	$(CHECK_PYTHON) scripts/check_scan.py $(CHECK_LATEST_DB) $(FLOW_WORK)/scan_chains.json \
 		$(CHECK_CELLS) $(CHECKS_WORK)/scan
 
 # BAD CASES
@@ -76,19 +69,19 @@ check-clock-bad:
 
 check-hold-buffers-bad:
 	mkdir -p $(CHECKS_WORK)
-	! $(CHECK_PYTHON) scripts/check_hold_buffers.py $(CHECK_TREE_DB) $(CHECK_SPARES_TREE) \
+	! $(CHECK_PYTHON) scripts/check_hold_buffers.py $(CHECK_TREE_DB) \
 		--damage tests/cases/hold_buffers/runaway_repair.tcl 2>&1 | tee $(CHECKS_WORK)/hold_buffers_bad.log
 	grep -q "^FAIL hold buffers: 12" $(CHECKS_WORK)/hold_buffers_bad.log
 
 check-vt-bad:
 	mkdir -p $(CHECKS_WORK)
-	! $(CHECK_PYTHON) scripts/check_vt.py $(CHECK_LATEST_DB) $(CHECK_SPARES_LATEST) \
+	! $(CHECK_PYTHON) scripts/check_vt.py $(CHECK_LATEST_DB) \
 		--damage tests/cases/vt/rvt_to_slvt.tcl 2>&1 | tee $(CHECKS_WORK)/vt_bad.log
 	grep -q "^FAIL vt: SLVT" $(CHECKS_WORK)/vt_bad.log
 
 check-utilization-bad:
 	mkdir -p $(CHECKS_WORK)
-	! $(CHECK_PYTHON) scripts/check_utilization.py $(CHECK_FLOORPLAN_DB) \
+	! $(CHECK_PYTHON) scripts/check_utilization.py $(FLOW_RESULTS)/2_floorplan.odb \
 		--damage tests/cases/utilization/macros_removed.tcl 2>&1 | tee $(CHECKS_WORK)/utilization_bad.log
 	grep -q "^FAIL utilization: utilization" $(CHECKS_WORK)/utilization_bad.log
 
@@ -102,7 +95,7 @@ check-fourstate-bad: check-cell-models
 
 check-scan-bad: check-cell-models
 	mkdir -p $(CHECKS_WORK)/bad
-	$(PYTHON) tests/cases/scan/synchronizer_last.py $(CHECK_SCAN_CHAINS) \
+	$(PYTHON) tests/cases/scan/synchronizer_last.py $(FLOW_WORK)/scan_chains.json \
 		$(CHECKS_WORK)/bad/scan_chains_synchronizer_last.json
 	! $(CHECK_PYTHON) scripts/check_scan.py $(CHECK_LATEST_DB) $(CHECKS_WORK)/bad/scan_chains_synchronizer_last.json \
 		$(CHECK_CELLS) $(CHECKS_WORK)/bad/scan --damage tests/cases/scan/bypass_register.tcl \

@@ -7,8 +7,6 @@ HANDOFF_FLOORPLAN ?= $(FLOW_WORK)/floorplan.json
 HANDOFF_SCAN_CHAINS ?= $(FLOW_WORK)/scan_chains.json
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_SESSION = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl $(OPENROAD) -threads 8 -exit -no_splash
-# Where the database carries spare cells, SPARE_PREFIX names them, and the views list them.
-HANDOFF_SPARE_ARGS = $(if $(SPARE_PREFIX),--spares $(SPARE_PREFIX) --cell-lefs $(FLOW_HOME)/platforms/asap7/lef)
 
 .PHONY: handoff handoff-views check-views check-views-bad check-ports check-ports-bad
 
@@ -41,8 +39,6 @@ handoff-views:
 	cp constraints/func.sdc $(HANDOFF)/langkawi_pdcch_func.sdc
 	cp constraints/shift.sdc $(HANDOFF)/langkawi_pdcch_shift.sdc
 	cp $(HANDOFF_SCAN_CHAINS) $(HANDOFF)/langkawi_pdcch_scan_chains.json
-	$(if $(SPARE_PREFIX),$(OPENROAD) -threads 1 -python -exit -no_splash scripts/handoff_spares.py \
-		$(FINAL_RESULTS)/6_final.odb $(SPARE_PREFIX) $(HANDOFF)/langkawi_pdcch_spare_cells.csv)
 
 # VIEW CHECK
 # The clock check also fails when the insertion is over its cap, which is no fault of the views, so
@@ -55,11 +51,10 @@ check-views:
 	mkdir -p $(HANDOFF_WORK)
 	$(HANDOFF_CLOCK) > $(HANDOFF_WORK)/check_clock.log 2>&1 || true
 	$(CHECK_VIEWS) $(HANDOFF) $(FINAL_RESULTS) $(HANDOFF_FLOORPLAN) $(HANDOFF_WORK)/check_clock.log constraints \
-		$(HANDOFF_SCAN_CHAINS) $(HANDOFF_SPARE_ARGS)
+		$(HANDOFF_SCAN_CHAINS)
 
 # A copy of the views with one pin on the wrong edge, the SS insertion changed, the FF model cut in a
-# statement, the shift SDC left out and, where there are spares, one spare listed at another place
-# must fail on each.
+# statement and the shift SDC left out must fail on each.
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 
 check-views-bad:
@@ -72,21 +67,16 @@ check-views-bad:
 	sed -f tests/cases/views/re_valid_north.sed $(HANDOFF)/langkawi_pdcch.lef > $(HANDOFF_BAD)/langkawi_pdcch.lef
 	sed -f tests/cases/views/clk_insertion_300.sed $(HANDOFF)/langkawi_pdcch_ss.lib > $(HANDOFF_BAD)/langkawi_pdcch_ss.lib
 	sed -f tests/cases/views/timing_type_cut.sed $(HANDOFF)/langkawi_pdcch_ff.lib > $(HANDOFF_BAD)/langkawi_pdcch_ff.lib
-	$(if $(SPARE_PREFIX),sed -f tests/cases/views/spare_moved.sed $(HANDOFF)/langkawi_pdcch_spare_cells.csv \
-		> $(HANDOFF_BAD)/langkawi_pdcch_spare_cells.csv)
-	for view in langkawi_pdcch.lef langkawi_pdcch_ss.lib langkawi_pdcch_ff.lib \
-		$(if $(SPARE_PREFIX),langkawi_pdcch_spare_cells.csv); do \
+	for view in langkawi_pdcch.lef langkawi_pdcch_ss.lib langkawi_pdcch_ff.lib; do \
 		! cmp -s $(HANDOFF)/$$view $(HANDOFF_BAD)/$$view || { echo "$$view was not damaged"; exit 1; }; \
 	done
 	$(HANDOFF_CLOCK) > $(HANDOFF_WORK)/check_clock_bad.log 2>&1 || true
 	! $(CHECK_VIEWS) $(HANDOFF_BAD) $(FINAL_RESULTS) $(HANDOFF_FLOORPLAN) $(HANDOFF_WORK)/check_clock_bad.log \
-		constraints $(HANDOFF_SCAN_CHAINS) $(HANDOFF_SPARE_ARGS) 2>&1 | tee $(HANDOFF_WORK)/views_bad.log
+		constraints $(HANDOFF_SCAN_CHAINS) 2>&1 | tee $(HANDOFF_WORK)/views_bad.log
 	grep -q "^FAIL views: pin re_valid lies on the north edge, the floorplan puts it on the west" $(HANDOFF_WORK)/views_bad.log
 	grep -q "^FAIL views: SS clk insertion .*, more than" $(HANDOFF_WORK)/views_bad.log
 	grep -q "^FAIL views: langkawi_pdcch_ff.lib line [0-9]* does not parse" $(HANDOFF_WORK)/views_bad.log
 	grep -q "^FAIL views: langkawi_pdcch_shift.sdc is missing" $(HANDOFF_WORK)/views_bad.log
-	$(if $(SPARE_PREFIX),grep -q "^FAIL views: spare .* lies at (999.000, .* in langkawi_pdcch_spare_cells.csv" \
-		$(HANDOFF_WORK)/views_bad.log)
 
 # PORTS AGAINST THE CHIP CLOCK
 # Sign-off does not see the flow's chip clock, so the re_ and llr_ ports are timed against it here, at

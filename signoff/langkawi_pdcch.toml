@@ -2,33 +2,15 @@ include = ["signoff/langkawi_pdcch.limits.toml", "signoff/ir_sources.toml"]
 design = "design.json"
 patience = 4
 
-# The flow's work folder, which -D flow=... moves for a build elsewhere, and that of release 1.2, the
-# functional ECO's start.
+# The flow's work folder, which -D flow=... moves for a build elsewhere.
 [vars]
 flow = "build/flow"
-start = "build/release-1.2/build/flow"
 
-# The database handed off is the functional ECO's (FINAL_RESULTS in the Makefile), and equivalence
-# compares it with the new RTL's synthesized netlist.
+# The database handed off is the one after the closing repair's second round (FINAL_RESULTS in the Makefile).
 [files]
 synth = "$flow/results/asap7/langkawi_pdcch/base/1_2_yosys.v"
-odb = "$flow/results/asap7/langkawi_pdcch/llr3/6_final.odb"
-gds = "$flow/results/asap7/langkawi_pdcch/llr3/6_final.gds"
-
-# FUNCTIONAL ECO
-# Release 1.3 corrects LLR_SCALE's reset value on release 1.2's closed database.
-[frozen]
-start = "$start/results/asap7/langkawi_pdcch/llr6/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The gates of the old reset logic of LLR_SCALE's offset that the ECO removed, as its stage lists them
-# in build/flow/llr3/removed.txt. Filler cells are not counted by the check.
-except = [
-  "_29933_",
-  "_32152_",
-  "_29932_",
-  "_32151_"
-]
-reason = "gates of the old LLR_SCALE reset logic, removed by the functional ECO once their endpoints took the new logic"
+odb = "$flow/results/asap7/langkawi_pdcch/eco2/6_final.odb"
+gds = "$flow/results/asap7/langkawi_pdcch/eco2/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -98,12 +80,12 @@ mode = "func"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_host_port.request_q", "u_ctrl_regs.core_ack"]
-reason = "four-phase request and acknowledge of the register port, each through sync_2ff"
+reason = "request and acknowledge levels of the register port's four-phase handshake, each through sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_host_port.core_write", "u_host_port.core_addr", "u_host_port.core_wdata", "u_ctrl_regs.core_rdata"]
-reason = "held from the request until the acknowledge; the core samples them after its synchronized request rises, the host after its synchronized acknowledge"
+reason = "address, write data and flag held while the host holds its request, which the core samples after its synchronized request rises; read data loaded with the acknowledge and held until a later read, which waits for the request to fall (and 7 cycles after a core reset), and which the host samples after its synchronized acknowledge rises"
 
 [[crossing]]
 scheme = "reset"
