@@ -102,6 +102,8 @@ class CaseBuilder:
             raise lm.TimingError("%s: read of 0x%02x checks bits %08x that depend on timing"
                                  % (self.name, addr, mask & ~result["certain"]))
         self.words[-1] = lm.encode_reg_read(addr, result["value"], mask)
+        if "other" in result and (result["other"] ^ result["value"]) & mask:
+            self._emit(lm.encode_either(result["other"], result["rule"]))
         self.cycles += HOST_ACCESS_CYCLES
         self.read_count += 1
         self.reset_guard = False
@@ -182,6 +184,23 @@ class CaseBuilder:
         self.words[-1] = lm.encode_plain(lm.OP_CORE_RESET, cycles, result["drop"])
         self.cycles += cycles + 2
         return result["drop"]
+
+    def cut_reset(self, delay, cycles=9):
+        """A core reset that falls delay cycles after the next access raises reg_req."""
+        self._unsure_pending()
+        self.reset_guard = True
+        result = self._emit(lm.encode_cut_reset(cycles, delay))
+        self.words[-1] = lm.encode_cut_reset(cycles, delay, result["drop"])
+        self.cycles += cycles + 2
+
+    def background(self):
+        self._emit(lm.encode_plain(lm.OP_BACKGROUND))
+
+    def hold_last(self, cycles, tag=None):
+        if tag is None:
+            tag = self.model.late.next_tag - 1
+        self._emit(lm.encode_plain(lm.OP_HOLD_LAST, cycles, tag))
+        self.cycles += cycles
 
     def host_reset(self, cycles=6, held=False):
         self._emit(lm.encode_host_reset(cycles, held))
@@ -858,6 +877,193 @@ def case_registers(b):
     b.note("(STATUS.state ARMED, STATUS.armed). The reset values are written back and all is read again.")
 
 
+def reset_sweep(b):
+    # Reads and writes of CARRIER, each cut by a core reset of 9 cycles that falls 0 to 26 cycles after
+    # reg_req rises, from before the core has seen the request to after the host has seen reg_ack.
+    carrier_reset = lm.STAGED_RESET[lm.CARRIER]
+    for delay in range(27):
+        b.write(lm.CARRIER, ((0xA5 + delay) << 16) | 0x85)
+        b.cut_reset(delay)
+        b.read(lm.CARRIER)
+        b.cut_reset(delay)
+        b.write(lm.CARRIER, ((0xA5 + delay) << 16) | 0x82)
+        b.read(lm.CARRIER)
+        b.write(lm.CARRIER, carrier_reset)
+    b.read_status()
+    b.note("A read and a write of CARRIER are each cut by a core reset of 9 cycles that falls 0 to 26")
+    b.note("cycles after reg_req rises. The read must return 0x108, the value after the reset, or, only")
+    b.note("if the host saw reg_ack before rst_n fell or reg_ack rose within the crossing window after,")
+    b.note("the value before it. The write must hold after the reset unless the host saw reg_ack before")
+    b.note("rst_n fell, and reg_ack must not rise after that window while the core is in reset.")
+
+
+def status_at_last_beat(b):
+    rng = b.rng
+    channel = st.Channel(rng, prbs=4)
+    # The host clock meets clk at two phases, so every delay is taken three times.
+    delays = [delay for delay in range(10) for _ in range(3)]
+    plans = [occasion_registers(symbols=1, start=number % 14, slot=number, nid=0x0400 + number, prbs=4,
+                                crb_start=9, coreset=[number % 4])
+             for number in range(len(delays))]
+    b.program(plans[0])
+    b.arm()
+    for number, (delay, registers) in enumerate(zip(delays, plans)):
+        following = plans[number + 1] if number + 1 < len(plans) else None
+        b.send(entries(occasion(b, registers, channel, [(2, 2)], (6000, 6000), 25.0, rng.random(), 0.0)))
+        b.re_wait()
+        b.hold_last(delay)
+        if following is not None and number % 2:
+            b.program(following)
+            b.arm()
+        b.read_status()
+        if following is not None and not number % 2:
+            b.program(following)
+            b.arm()
+    b.note("Thirty 1-symbol occasions on a 4-PRB carrier with one CORESET PRB (5 beats each). The last")
+    b.note("beat of each is held with llr_ready low while STATUS is read, and the beat transfers 2 to 11")
+    b.note("cycles after reg_req rises, three times each. STATUS must read DRAIN with the old count or,")
+    b.note("after the transfer, ARMED (every other occasion has the next one armed by then) or IDLE with")
+    b.note("the count one higher.")
+
+
+def case_handshake(b):
+    reset_sweep(b)
+    status_at_last_beat(b)
+    b.done()
+
+
+def start_after_abort(b):
+    rng = b.rng
+    channel = st.Channel(rng, prbs=40)
+    level = (3000 * 4, 3000 * 4)
+    plans = [
+        ("3-PRB carrier, symbol 1 of 3 cut after 6 REs by re_sos", False,
+         dict(symbols=3, start=0, slot=50, nid=0x0050, prbs=3, coreset=range(3)),
+         dict(symbols=1, start=5, slot=50, nid=0x1234, prbs=3, coreset=[0, 1]), 36 + 6),
+        ("the same with re_sos and re_first", True,
+         dict(symbols=3, start=0, slot=51, nid=0x0051, prbs=3, coreset=range(3)),
+         dict(symbols=1, start=5, slot=51, nid=0x1234, prbs=3, coreset=[0, 1]), 36 + 6),
+        ("40-PRB carrier at CRB 3000, final symbol of 2 cut after 100 REs by re_sos and re_first", True,
+         dict(symbols=2, start=2, slot=52, nid=0x0052, prbs=40, crb_start=3000, coreset=range(0, 40, 3)),
+         dict(symbols=2, start=9, slot=52, nid=0x0A52, prbs=40, crb_start=3000, coreset=range(5, 35)), 580),
+        ("40-PRB carrier, symbol 0 of 3 cut after 200 REs by re_sos", False,
+         dict(symbols=3, start=1, slot=53, nid=0x0053, prbs=40, crb_start=7, coreset=range(0, 40, 2)),
+         dict(symbols=1, start=8, slot=53, nid=0x0B53, prbs=40, crb_start=7, coreset=range(11, 27)), 200),
+    ]
+    b.note("An RE that aborts the occasion in flight, followed in the next cycle by the first RE of the")
+    b.note("armed occasion, which must start it:")
+    for text, first, first_fields, next_fields, taken in plans:
+        cut = occasion_registers(**first_fields)
+        armed = occasion_registers(**next_fields)
+        cut_symbols = occasion(b, cut, channel, [(2, 2)] * lm.Config(cut).symbols, level, 25.0, rng.random(),
+                               0.01)
+        armed_symbols = occasion(b, armed, channel, [(2, 3)] * lm.Config(armed).symbols, level, 25.0,
+                                 rng.random(), 0.01)
+        stream = entries(cut_symbols)
+        abort = entries([st.filler_symbol(rng, 1, (1, 1), 2000)], first=first)[:1]
+        b.program(cut)
+        b.arm()
+        b.idle(ARM_LEAD_CYCLES)
+        b.send(stream[:1])
+        b.re_wait()
+        b.idle(340)
+        b.program(armed)
+        b.arm()
+        b.idle(340)
+        b.send(stream[1:taken] + abort + entries(armed_symbols))
+        b.re_wait()
+        b.llr_wait()
+        b.read_status()
+        b.read_loop()
+        b.write(lm.STATUS, lm.STATUS_ERR_SHORT | lm.STATUS_ERR_FIRST)
+        b.note("- %s" % text)
+
+
+def loop_before_start(b):
+    rng = b.rng
+    channel = st.Channel(rng, prbs=1)
+    level = (3000 * 4, 3000 * 4)
+    plans = [
+        ("2-symbol occasion with an empty CORESET", dict(symbols=2, slot=60, start=0, nid=0x0060, prbs=1), 0),
+        ("3-symbol occasion with an empty CORESET", dict(symbols=3, slot=61, start=0, nid=0x0061, prbs=1), 0),
+        ("3-symbol occasion with one CORESET PRB, aborted by re_sos and re_first after 2 complete symbols,"
+         " one RE before the next occasion's first",
+         dict(symbols=3, slot=62, start=0, nid=0x0062, prbs=1, coreset=[0]), 1),
+    ]
+    b.write(lm.FREQ, 0x28F3)
+    b.note("A 1-symbol occasion on a 1-PRB carrier whose first RE comes right after the last RE of the")
+    b.note("occasion before it, with FREQ 0x28f3. THETA and PHI must read 0 after its beats:")
+    for text, fields, abort in plans:
+        before = occasion_registers(**fields)
+        after = occasion_registers(symbols=1, slot=fields["slot"], start=7, nid=0x0160, prbs=1, coreset=[0])
+        config = lm.Config(before)
+        exps = [(2, 2)] * config.symbols
+        symbols = occasion(b, before, channel, exps, level, 25.0, rng.random(), 0.03)
+        stream = entries(symbols)
+        if abort:
+            stream = stream[:24] + entries([st.filler_symbol(rng, 1, (1, 1), 2000)])[:1]
+            stream += entries([st.filler_symbol(rng, 1, (1, 1), 2000)], first=False)[1:2]
+        b.program(before)
+        b.arm()
+        b.idle(ARM_LEAD_CYCLES)
+        b.send(stream[:1])
+        b.re_wait()
+        b.idle(340)
+        b.program(after)
+        b.arm()
+        b.idle(340)
+        b.send(stream[1:] + entries(occasion(b, after, channel, [(2, 2)], level, 25.0, rng.random(), 0.0)))
+        b.re_wait()
+        b.llr_wait()
+        b.read_loop()
+        b.read_status()
+        b.write(lm.STATUS, lm.STATUS_ERR_SHORT | lm.STATUS_ERR_FIRST)
+        b.note("- after a %s" % text)
+
+
+def arm_at_symbol_start(b):
+    rng = b.rng
+    channel = st.Channel(rng, prbs=34)
+    level = (3000 * 2, 3000 * 4)
+    timings = [(before, after) for before in (2, 4, 6, 8, 10, 12, 14) for after in (9, 10, 11)]
+    registers = [occasion_registers(symbols=3, start=number % 12, slot=70 + number, nid=0x0700 + number,
+                                    prbs=34, crb_start=398, coreset=range(11, 28))
+                 for number in range(len(timings) + 1)]
+    b.program(registers[0])
+    b.arm()
+    for number, (before, after) in enumerate(timings):
+        b.write(lm.OCC_CFG, registers[number + 1][lm.OCC_CFG])
+        b.write(lm.SCRAMBLE, registers[number + 1][lm.SCRAMBLE])
+        stream = entries(occasion(b, registers[number], channel, [(2, 2), (2, 3), (3, 2)], level, 25.0,
+                                  rng.random(), 0.01))
+        b.send(stream[:12 * 34])
+        b.re_wait()
+        b.idle(before)
+        b.background()
+        b.arm()
+        b.idle(after)
+        b.send(stream[12 * 34:])
+    b.llr_wait()
+    b.send(entries(occasion(b, registers[-1], channel, [(2, 2), (2, 3), (3, 2)], level, 25.0, rng.random(),
+                            0.01)))
+    b.re_wait()
+    b.llr_wait()
+    b.read_status()
+    b.read_loop()
+    b.note("Twenty-two 3-symbol occasions on a 34-PRB carrier at CRB 398 with PRBs 11 to 27 in the")
+    b.note("CORESET. In each of the first 21, once symbol 0 has been taken, the command thread idles 2 to")
+    b.note("14 cycles, arms the next occasion in the background, idles 9 to 11 more cycles and then")
+    b.note("queues symbols 1 and 2, so that reg_req rises 10 to 12 cycles before symbol 1's first RE is")
+    b.note("taken (the bench prints the distance).")
+
+
+def case_sequence(b):
+    start_after_abort(b)
+    loop_before_start(b)
+    arm_at_symbol_start(b)
+    b.done()
+
+
 CASES = [
     ("workload", case_workload, 0, 0),
     ("stalls", case_stalls, 30, 30),
@@ -868,6 +1074,8 @@ CASES = [
     ("extremes", case_extremes, 0, 0),
     ("protocol", case_protocol, 0, 0),
     ("registers", case_registers, 0, 0),
+    ("handshake", case_handshake, 0, 0),
+    ("sequence", case_sequence, 0, 0),
 ]
 
 

@@ -1,3 +1,4 @@
+import copy
 from collections import deque
 
 # FIXED-POINT RULES
@@ -396,6 +397,16 @@ class Block:
         self.completed = 0
         self.history = [self.visible()]
 
+    def snapshot(self):
+        """A copy of the register view, for an outcome that timing leaves open."""
+        other = copy.copy(self)
+        other.staged = dict(self.staged)
+        other.theta_reg = list(self.theta_reg)
+        other.phi_reg = list(self.phi_reg)
+        other.outstanding = list(self.outstanding)
+        other.history = [dict(snapshot) for snapshot in self.history]
+        return other
+
     def core_reset(self):
         dropped = [occasion.tag for occasion in self.outstanding if occasion.tag is not None]
         self.reset_core()
@@ -586,9 +597,20 @@ OP_HOST_RESET = 0x08
 OP_FIRST_REG = 0x09
 OP_DONE = 0x0A
 OP_TEST_MODE = 0x0B
+OP_EITHER = 0x0C
+OP_BACKGROUND = 0x0D
+OP_HOLD_LAST = 0x0E
+REGISTER_OPS = (OP_REG_WRITE, OP_REG_READ)
 
 NO_TAG = 0xFF
 HOST_RESET_HELD = 1 << 32      # the reset falls after the acknowledge, with reg_req still high
+CORE_RESET_CUT = 1 << 32       # the reset falls during the next register access
+CUT_DELAY_SHIFT = 48           # clk cycles from reg_req rising to rst_n falling
+
+# Which value of a read followed by EITHER the bench expects
+EITHER_ANY = 0                 # either one
+EITHER_AFTER_CUT = 1           # the read's own value unless the cut access was seen acknowledged before the reset
+EITHER_CUT_READ = 2            # as above, and either one if the acknowledge rose in the crossing window
 SETTLE_CYCLES = 200
 COMMAND_TERMINATOR = (1 << 128) - 1
 BEAT_TERMINATOR = (1 << 64) - 1
@@ -624,6 +646,14 @@ def encode_host_reset(cycles, held=False):
     return encode_plain(OP_HOST_RESET, cycles) | (HOST_RESET_HELD if held else 0)
 
 
+def encode_cut_reset(cycles, delay, tag=NO_TAG):
+    return encode_plain(OP_CORE_RESET, cycles, tag) | CORE_RESET_CUT | ((delay & 0xFFFF) << CUT_DELAY_SHIFT)
+
+
+def encode_either(value, rule):
+    return (OP_EITHER << 120) | ((rule & 0x3) << 32) | (value & 0xFFFFFFFF)
+
+
 def decode_re(word):
     def half(value):
         return signed(value >> 16, 16), signed(value, 16)
@@ -646,6 +676,10 @@ class CommandModel:
     register access lands ahead of them. Both must give the same beats, marks
     and dropped tags, and a register read is certain only in the bits on which
     both agree.
+
+    Where the command stream leaves one access on either side of an event (a
+    core reset that cuts it, or the transfer of a held last beat), the read
+    gives a second value, which an EITHER word must carry.
     """
 
     def __init__(self):
@@ -656,6 +690,12 @@ class CommandModel:
         self.last_write_changed = False
         self.drops = []
         self.early_drops = []
+        self.cut = None                # copies of both blocks before a reset that cuts the next access
+        self.alternative = None        # the block as it is if a cut write landed before the reset
+        self.held_tag = None           # occasion whose last beat waits for the next read
+        self.background = False        # the next register command runs beside the command thread
+        self.floating = False          # a background access may still be on its way
+        self.last_read = None
 
     def _flush(self, upto=None):
         while self.pending and (upto is None or self.pending[0][0] <= upto):
@@ -680,19 +720,53 @@ class CommandModel:
             OP_FIRST_REG: lambda word, result: None,
             OP_DONE: lambda word, result: self.finish(),
             OP_TEST_MODE: lambda word, result: None,
+            OP_EITHER: self._either,
+            OP_BACKGROUND: self._background,
+            OP_HOLD_LAST: self._hold_last,
         }
         if opcode not in handlers:
             raise ValueError("unknown opcode 0x%02x" % opcode)
+        if (self.cut is not None or self.background) and opcode not in REGISTER_OPS:
+            raise ValueError("a cut reset or BACKGROUND must be followed by a register command")
+        if self.held_tag is not None and opcode not in (OP_RE, OP_RE_WAIT, OP_IDLE, OP_REG_WRITE, OP_REG_READ):
+            raise ValueError("a beat held by HOLD_LAST waits for a read")
+        if self.held_tag is not None and opcode in REGISTER_OPS and (self.cut is not None or self.background):
+            raise ValueError("the read after HOLD_LAST is neither cut nor run in the background")
+        if opcode != OP_EITHER and self.last_read is not None and self.last_read["open"]:
+            raise TimingError("a read of 0x%02x whose value depends on timing has no EITHER"
+                              % self.last_read["addr"])
+        if opcode not in (OP_EITHER, OP_REG_READ):
+            self.last_read = None
+        if opcode in REGISTER_OPS:
+            self.floating = self.background
+            self.background = False
+        elif opcode not in (OP_RE, OP_RE_WAIT, OP_IDLE):
+            self.floating = False
+        if opcode not in REGISTER_OPS + (OP_EITHER, OP_IDLE, OP_FIRST_REG, OP_TEST_MODE, OP_DONE):
+            self._close_alternative()
         result = {"op": opcode}
         handlers[opcode](word, result)
         self.previous_op = opcode
         return result
+
+    def _close_alternative(self):
+        if self.alternative is None:
+            return
+        if self.alternative.visible() != self.late.visible() or self.alternative.staged != self.late.staged:
+            raise TimingError("the outcome of a write cut by a core reset is still open")
+        self.alternative = None
 
     def _reg_write(self, word, result):
         addr = (word >> 32) & 0xFF
         data = word & 0xFFFFFFFF
         watched = list(self.late.staged) + [STATUS, FREQ, ABS_PHASE]
         before = {a: self.late.raw_read(a) for a in watched}
+        if self.cut is not None:
+            # carried out after the reset, unless the host saw it acknowledged before
+            self.cut = None
+            self.alternative = self.late.snapshot()
+        elif self.alternative is not None:
+            self.alternative.write(addr, data)
         self.late.write(addr, data)
         self.early.write(addr, data)
         after = {a: self.late.raw_read(a) for a in watched}
@@ -700,14 +774,71 @@ class CommandModel:
 
     def _reg_read(self, word, result):
         addr = (word >> 32) & 0xFF
+        held = None
+        if self.held_tag is not None:
+            tag = self.held_tag
+            self.held_tag = None
+            self._flush(self.late.tag_end[tag])
+            held = self.late.snapshot()
+            self.late.llr_wait(tag)
+            self.early.llr_wait(tag)
+            if not self.pending and self.late.quiet() and self.early.quiet():
+                self._settle()
         value, mask = self.late.read(addr)
         early_value, early_mask = self.early.read(addr)
+        certain = mask & early_mask & ~(value ^ early_value) & 0xFFFFFFFF
+        other, rule = None, None
+        if self.cut is not None:
+            late, early = self.cut
+            self.cut = None
+            other, other_mask = late.read(addr)
+            early_other, early_other_mask = early.read(addr)
+            certain &= other_mask & early_other_mask & ~(other ^ early_other)
+            rule = EITHER_CUT_READ
+        elif held is not None:
+            # the read lands before the transfer, with the last beat offered
+            other = held.raw_read(addr)
+            if addr == STATUS:
+                other = (other & ~0x7) | STATE_DRAIN
+            rule = EITHER_ANY
+        elif self.alternative is not None:
+            other, other_mask = self.alternative.read(addr)
+            certain &= other_mask
+            rule = EITHER_AFTER_CUT
         result["addr"] = addr
         result["value"] = value
-        result["certain"] = mask & early_mask & ~(value ^ early_value) & 0xFFFFFFFF
+        result["certain"] = certain & 0xFFFFFFFF
+        if other is not None:
+            result["other"] = other
+            result["rule"] = rule
+        checked = (word >> 64) & 0xFFFFFFFF
+        self.last_read = {"addr": addr, "value": value, "other": other, "rule": rule,
+                          "open": other is not None and (other ^ value) & checked != 0}
+
+    def _either(self, word, result):
+        if self.previous_op != OP_REG_READ or self.last_read is None:
+            raise ValueError("EITHER must follow a read")
+        read = self.last_read
+        self.last_read = None
+        result["addr"] = read["addr"]
+        result["value"] = read["other"] if read["other"] is not None else read["value"]
+        result["rule"] = read["rule"] if read["rule"] is not None else EITHER_ANY
+
+    def _background(self, word, result):
+        self.background = True
+
+    def _hold_last(self, word, result):
+        tag = (word >> 40) & 0xFF
+        if tag not in self.late.tag_end:
+            raise ValueError("HOLD_LAST of occasion %d, whose REs are not all queued" % tag)
+        if not any(occasion.tag == tag for occasion in self.late.outstanding):
+            raise ValueError("HOLD_LAST of occasion %d, which has drained" % tag)
+        self.held_tag = tag
 
     def _re(self, word, result):
         fields = decode_re(word)
+        if self.floating and self.late.receiving is None:
+            raise TimingError("a background access may land before or after an RE that meets no occasion")
         index = self.late.re_index
         result["mark"] = self.late.re(fields["re"], fields["sos"], fields["first"], fields["exps"])
         self.pending.append((index, fields))
@@ -729,6 +860,8 @@ class CommandModel:
             self._settle()
 
     def _core_reset(self, word, result):
+        if word & CORE_RESET_CUT:
+            self.cut = (self.late.snapshot(), self.early.snapshot())
         result["drop"] = self.late.core_reset()
         self.drops.append(result["drop"])
         self.early_drops.append(self.early.core_reset())
@@ -758,6 +891,7 @@ def run_commands(words):
     """Expected beats and register reads of a command stream (a list of 128-bit words)."""
     model = CommandModel()
     reads = []
+    eithers = []
     marks = []
     drops = []
     for index, word in enumerate(words):
@@ -767,6 +901,8 @@ def run_commands(words):
         if result["op"] == OP_REG_READ:
             reads.append({"index": index, "addr": result["addr"], "value": result["value"],
                           "certain": result["certain"]})
+        elif result["op"] == OP_EITHER:
+            eithers.append({"index": index, "value": result["value"], "rule": result["rule"]})
         elif result["op"] == OP_RE:
             marks.append(bool(result["mark"]))
         elif result["op"] == OP_CORE_RESET:
@@ -775,7 +911,7 @@ def run_commands(words):
             break
     else:
         model.finish()
-    return {"beats": list(model.late.beats), "reads": reads, "marks": marks, "drops": drops}
+    return {"beats": list(model.late.beats), "reads": reads, "eithers": eithers, "marks": marks, "drops": drops}
 
 
 def read_hex(path, digits):
@@ -823,6 +959,15 @@ def check_case(folder):
         if (word & mask) != (read["value"] & mask):
             problems.append("cmd.hex line %d expects %08x under %08x, the model reads %08x"
                             % (read["index"] + 1, word & mask & 0xFFFFFFFF, mask, read["value"]))
+    for either in expected["eithers"]:
+        word = commands[either["index"]]
+        mask = (commands[either["index"] - 1] >> 64) & 0xFFFFFFFF
+        if (word >> 32) & 0x3 != either["rule"]:
+            problems.append("cmd.hex line %d has rule %d, the model gives %d"
+                            % (either["index"] + 1, (word >> 32) & 0x3, either["rule"]))
+        if (word & mask) != (either["value"] & mask):
+            problems.append("cmd.hex line %d accepts %08x under %08x, the model gives %08x"
+                            % (either["index"] + 1, word & mask, mask, either["value"]))
     re_words = [word for word in commands if word >> 120 == OP_RE]
     for position, (word, mark) in enumerate(zip(re_words, expected["marks"])):
         if ((word >> 66) & 1) != int(mark):

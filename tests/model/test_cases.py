@@ -60,9 +60,9 @@ class Corrupted(unittest.TestCase):
     def tearDown(self):
         shutil.rmtree(self.folder)
 
-    def damaged(self, file_name, change):
-        case = self.folder / "backtoback"
-        shutil.copytree(CASES / "backtoback", case)
+    def damaged(self, file_name, change, name="backtoback"):
+        case = self.folder / name
+        shutil.copytree(CASES / name, case)
         path = case / file_name
         lines = path.read_text().splitlines()
         change(lines)
@@ -106,6 +106,23 @@ class Corrupted(unittest.TestCase):
             n = self.line_of(lines, lm.OP_RE, 900)
             lines[n] = "%032x" % (int(lines[n], 16) | (1 << 64))
         self.assertTrue(self.damaged("cmd.hex", change))
+
+    def test_wrong_either_value(self):
+        def change(lines):
+            n = self.line_of(lines, lm.OP_EITHER, 0)
+            lines[n] = "%032x" % (int(lines[n], 16) ^ 1)
+        self.assertTrue(self.damaged("cmd.hex", change, "handshake"))
+
+    def test_wrong_either_rule(self):
+        def change(lines):
+            n = self.line_of(lines, lm.OP_EITHER, 1)
+            lines[n] = "%032x" % (int(lines[n], 16) ^ (3 << 32))
+        self.assertTrue(self.damaged("cmd.hex", change, "handshake"))
+
+    def test_missing_either(self):
+        def change(lines):
+            lines.pop(self.line_of(lines, lm.OP_EITHER, 0))
+        self.assertTrue(self.damaged("cmd.hex", change, "handshake"))
 
     def test_missing_terminator(self):
         self.assertTrue(self.damaged("llr.hex", lambda lines: lines.pop()))
