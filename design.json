@@ -74,7 +74,9 @@
       "+test=extremes",
       "+test=protocol",
       "+test=registers",
-      "+test=registers +power_up=core_first"
+      "+test=registers +power_up=core_first",
+      "+test=handshake",
+      "+test=sequence"
     ]
   },
   "spec": "doc/plan.rst",

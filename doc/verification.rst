@@ -93,7 +93,9 @@ The opcode of a command is in [127:120].
      - CORE_RESET
      - Holds ``rst_n`` low for [31:0] cycles of ``clk`` (at least 4). The
        remaining beats of occasion [47:40] are dropped when ``rst_n`` rises
-       (0xff drops none). The RE queue is kept.
+       (0xff drops none). The RE queue is kept. With [32] set, the reset cuts
+       the next command, which must be a register command: ``rst_n`` falls
+       [63:48] ``clk`` edges after its ``reg_req`` rises.
    * - 0x08
      - HOST_RESET
      - Holds ``host_rst_n`` low for [31:0] cycles of ``host_clk`` (at least
@@ -112,6 +114,29 @@ The opcode of a command is in [127:120].
      - TEST_MODE
      - Drives ``test_mode`` with [0] from the next ``clk`` edge. Cases
        change it only while both reset pins are high.
+   * - 0x0c
+     - EITHER
+     - Follows a REG_READ directly and gives a second value [31:0] under the
+       read's mask. Rule [33:32] says which one the read must return: 0 either
+       of them, 1 the read's own value unless the host saw the access cut by
+       the latest core reset acknowledged before ``rst_n`` fell, and this
+       value if it did, 2 (only on a cut read) as 1, and either value if
+       ``reg_ack`` came within the crossing window.
+   * - 0x0d
+     - BACKGROUND
+     - The next register command runs beside the command thread, which goes
+       on once ``reg_req`` has risen. Every later command but RE, RE_WAIT and
+       IDLE first waits for the access to complete. The bench prints the
+       ``clk`` edge, counted from the rise of ``reg_req``, that takes the next
+       RE.
+   * - 0x0e
+     - HOLD_LAST
+     - Holds ``llr_ready`` low for the final beat of occasion [47:40], which
+       must not have been taken yet. The next REG_READ waits until that beat
+       is offered and raises ``reg_req``. ``llr_ready`` rises with the
+       ([31:0] + 1)th ``clk`` edge after ``reg_req`` rose, so the beat
+       transfers at the ([31:0] + 2)th. Only RE, RE_WAIT, IDLE and REG_WRITE
+       may come between.
 
 A register command that is directly followed by HOST_RESET is cut by that
 reset two host cycles after ``reg_req`` rises, whether or not it has been
@@ -120,6 +145,24 @@ whether it took effect. A held reset instead falls in the host cycle after
 ``reg_ack`` is seen high, with ``reg_req`` still high, and ``reg_req`` falls
 one host cycle before the release. That access is complete, so its read data
 is checked.
+
+A register command cut by a core reset runs the handshake as usual while the
+reset falls and is released on its own schedule. The host side notes whether
+it saw ``reg_ack`` high at a host edge before ``rst_n`` fell and, if not, at
+which host edge after the fall. An acknowledge at one of the first four host
+edges after the fall is taken to have been crossing already (the crossing
+window of the interface notes, Resets). A later ``reg_ack`` while ``rst_n``
+is still low fails the run. The model gives the value that the access reads
+when it is carried out after the reset and, in the EITHER word, the value
+before it. A cut write is carried out after the reset in the model, and the
+next read of the register carries the other outcome in an EITHER word of
+rule 1. The model rejects a case that leaves such an outcome open past the
+next command that is not a register access or IDLE.
+
+A background access may land anywhere among the REs queued after it, so the
+model rejects a case in which one of those REs meets no occasion receiving.
+Where a held last beat is read, the model gives the value after the transfer
+and, in the EITHER word, the value before it, with STATUS in DRAIN.
 
 .. list-table::
    :header-rows: 1
@@ -193,6 +236,21 @@ Runs
      - The same case with the reset pins released in the opposite order, so
        that the first access comes in the first host cycle after
        ``host_rst_n`` rises, with the core idle.
+   * - ``+test=handshake``
+     - A read and a write of CARRIER cut by a core reset of 9 cycles at each
+       of 0 to 26 cycles after ``reg_req`` rises. Then thirty 1-symbol
+       occasions whose last beat is held while STATUS is read, the beat
+       transferring 2 to 11 cycles after ``reg_req`` rises (three times each,
+       since the host clock meets ``clk`` at two phases). STATUS must show
+       DRAIN with the old count or the next state with the new count.
+   * - ``+test=sequence``
+     - The armed occasion's first RE in the cycle after an RE that aborts the
+       occasion in flight, with and without ``re_first``, in symbols 0, 1 and
+       the final one, on 3-PRB and 40-PRB carriers. A 1-symbol occasion right
+       after an empty 2-symbol or 3-symbol occasion and after an aborted one,
+       with THETA and PHI read after it. Then 22 occasions on a 34-PRB carrier
+       whose symbol 1 starts late, each with the next occasion armed in the
+       background 10 to 12 cycles before that symbol's first RE is taken.
 
 Every occasion but the workload run's programs its own ``LLR_SCALE``. One that
 needs no particular offset is run at -3, the reset value, which gives LLRs of
@@ -241,6 +299,9 @@ Checks at the ports
   ``reg_req`` has fallen, and ``reg_rdata`` stays unchanged while ``reg_ack``
   is high. After an access cut by a host reset, an acknowledge without a
   request is allowed until the next handshake completes.
+* An access cut by a core reset is acknowledged within the crossing window or
+  after ``rst_n`` has risen, and its read data and the register's value
+  afterwards follow the rules above.
 * Register reads match the model under the case's mask.
 * A watchdog fails the run when no RE, beat, register access or command has
   moved for 20,000 cycles, and any run fails after 5,000,000 cycles.
@@ -315,7 +376,25 @@ they check that
 * every LLR byte of every case lies in -31 to 31, and all 1,188 beats of the
   extremes run's full-CORESET occasion carry only 31 and -31,
 * a clean three-symbol occasion at the reset offset has a mean LLR magnitude
-  of 8 to 16 with no LLR at the bound (9.0 at -3). Release 1.2's reset value
+  of 8 to 16 with no LLR at the bound (9.0 at -3).
+
+For the commands whose outcome depends on timing they check that
+
+* an RE with ``re_sos`` that aborts the occasion in flight, with or without
+  ``re_first``, lets the armed occasion start on the very next RE,
+* THETA and PHI read 0 after a 1-symbol occasion that follows an empty one,
+  and FREQ keeps its value,
+* a read cut by a core reset gives the reset value and, for EITHER, the value
+  before, a cut write is carried out after the reset and leaves the reset
+  value as the other outcome, and a case without the EITHER word or with the
+  outcome left open is rejected,
+* a read at a held last beat gives IDLE with the new count and, for EITHER,
+  DRAIN with the old one, and
+* a background arm is rejected where an RE queued after it meets no
+  occasion, and accepted once an LLR_WAIT comes between.
+
+A damaged EITHER word (its value, its rule or the word itself missing) makes
+``check_case`` report the handshake case. Release 1.2's reset value
   of -7 gave 31.0, every LLR at the bound, and the test ran as an expected
   failure until release 1.3 corrected the reset value.
 
@@ -367,6 +446,47 @@ builds it, and the program was run from a folder holding the cases.
        LLR_SCALE offset lies outside 8 to 16``, after ``Mean LLR magnitude
        31.00 over 28512 LLRs``
 
+The handshake and sequence runs break rules at the ports that the RTL of
+release 1.3 does not meet, so that RTL was their bad input, on 2026-12-24.
+Each part of the two cases was also written alone by a copy of the
+generator, and run with the program that sign-off had built, because a run
+stops at its first fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - part, on the RTL of release 1.3
+     - what failed
+   * - ``+test=handshake``: a read of CARRIER cut by a core reset
+     - ``BENCH FAIL cmd.hex line 57: register 0x04 read 00000000, expected
+       00000108 or 00ab0085 under mask ffffffff, rst_n fell 6 cycles after
+       reg_req and reg_ack came at host edge 4 after``. Delays 0 to 5 passed
+   * - writes of CARRIER cut by a core reset, alone
+     - ``BENCH FAIL cmd.hex line 33: register 0x04 read 00000108, expected
+       00ab0082 under mask ffffffff``, the read after the write cut 6 cycles
+       after ``reg_req``
+   * - STATUS read at a held last beat, alone
+     - ``BENCH FAIL cmd.hex line 684: register 0x01 read 00090009, expected
+       000a0009 or 0009000c under mask ffffffef``, the new state with the old
+       count, with the beat transferring 5 cycles after ``reg_req`` rose
+   * - ``+test=sequence``: the armed occasion's first RE right after an RE
+       with ``re_sos`` that aborts symbol 1
+     - ``BENCH FAIL re_ready is low for the RE of cmd.hex line 79, which must
+       be taken at once, at cycle 2246``. The first RE was taken and
+       discarded, and the second found ``re_ready`` low
+   * - the same after an abort by ``re_sos`` and ``re_first`` in symbol 1, in
+       the final symbol of a 40-PRB occasion, and by ``re_sos`` in symbol 0,
+       each alone
+     - the same message at lines 79, 617 and 237
+   * - a 1-symbol occasion after an empty one, alone
+     - ``BENCH FAIL cmd.hex line 76: register 0x22 read 000028f3, expected
+       00000000 under mask ffffffff``
+   * - arms in the background before a late symbol 1, alone
+     - ``%Error: /work/wt-tb/rtl/occasion_seq.sv:234: Verilog $stop`` after
+       the assertion failed in ``u_occasion_seq``, on the second occasion,
+       whose arm's ``reg_req`` rose 11 cycles before the RE was taken
+
 Results
 -------
 
@@ -382,6 +502,12 @@ Results
        The workload run's mean LLR magnitude at the reset offset is 12.04
      - ``signoff run signoff/langkawi_pdcch.toml --only bench,coverage``,
        signoff 1.6d, 2026-12-23
+   * - bench, 12 runs
+     - the first 10 pass and ``handshake`` and ``sequence`` fail on the RTL
+       of release 1.3 (checks on bad inputs). The bench item took 11 to 14 s
+       with its build
+     - ``signoff run signoff/langkawi_pdcch.toml --only design,bench``,
+       signoff 1.6d, 2026-12-24
    * - coverage
      - lines 99.9% (1,798 of 1,800), branches 99.6% (764 of 767), against
        90%

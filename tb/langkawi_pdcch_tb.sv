@@ -15,6 +15,7 @@ module langkawi_pdcch_tb;
   localparam int MIN_RESET_CYCLES = 4;
   localparam int POWER_UP_HOST_CYCLES = 6;         // both pins low
   localparam int POWER_UP_GAP_HOST_CYCLES = 20;    // core running, host side still in reset
+  localparam int ACK_CROSSING_HOST_CYCLES = 4;    // an acknowledge crossing when rst_n falls (interface notes, Resets)
   localparam real HOST_PERIOD_NS = 4.069;
   localparam real HOST_PHASE_NS = 1.371;
 
@@ -35,6 +36,17 @@ module langkawi_pdcch_tb;
   localparam logic [7:0] OP_FIRST_REG = 8'h09;
   localparam logic [7:0] OP_DONE = 8'h0a;
   localparam logic [7:0] OP_TEST_MODE = 8'h0b;
+  localparam logic [7:0] OP_EITHER = 8'h0c;
+  localparam logic [7:0] OP_BACKGROUND = 8'h0d;
+  localparam logic [7:0] OP_HOLD_LAST = 8'h0e;
+
+  // rules of EITHER, and what a read accepts
+  localparam int EITHER_ANY = 0;
+  localparam int EITHER_AFTER_CUT = 1;
+  localparam int EITHER_CUT_READ = 2;
+  localparam int ACCEPT_OWN = 0;
+  localparam int ACCEPT_OTHER = 1;
+  localparam int ACCEPT_BOTH = 2;
 
   localparam logic [7:0] NO_TAG = 8'hff;
 
@@ -215,7 +227,7 @@ module langkawi_pdcch_tb;
       fail("cmd.hex was not read as written");
     for (int index = 0; index < command_count; index++) begin
       opcode = commands[index][127:120];
-      if (opcode < OP_REG_WRITE || opcode > OP_TEST_MODE)
+      if (opcode < OP_REG_WRITE || opcode > OP_HOLD_LAST)
         fail($sformatf("cmd.hex line %0d: unknown opcode 0x%02h", index + 1, opcode));
     end
 
@@ -253,6 +265,7 @@ module langkawi_pdcch_tb;
   // RE DRIVER
 
   typedef struct packed {
+    logic [31:0] line;                             // in cmd.hex
     logic prompt;
     logic mark;
     logic first;
@@ -264,8 +277,12 @@ module langkawi_pdcch_tb;
   } re_entry_t;
 
   re_entry_t re_queue [$];
+  bit background_watch = 1'b0;                     // report the next RE transfer
+  int background_line = 0;
+  longint background_request_cycle = 0;
   logic re_mark = 1'b0;                            // offered RE closes an occasion
   logic re_prompt = 1'b0;                          // offered RE must be taken at once
+  int re_line = 0;
   int unsigned re_random = 32'h1;
 
   // While re_valid is low the data pins carry noise, so that nothing is read
@@ -273,10 +290,16 @@ module langkawi_pdcch_tb;
   // interface allows.
   always @(posedge clk) begin
     if (re_valid && re_prompt && !re_ready)
-      fail($sformatf("re_ready is low for an RE that must be taken at once, at cycle %0d", cycle));
+      fail($sformatf("re_ready is low for the RE of cmd.hex line %0d, which must be taken at once, at cycle %0d",
+                     re_line, cycle));
     if (re_valid && re_ready) begin
       void'(re_queue.pop_front());
       last_re_cycle <= cycle;
+      if (background_watch) begin
+        $display("cmd.hex line %0d: the first RE after reg_req rose was taken at clk edge %0d after it",
+                 background_line, cycle + 1 - background_request_cycle);
+        background_watch = 1'b0;
+      end
     end
     re_random = next_random(re_random);
     if (re_queue.size() != 0 && (re_random % 100) >= re_stall) begin
@@ -289,6 +312,7 @@ module langkawi_pdcch_tb;
       re_exp1 <= re_queue[0].exp1;
       re_mark <= re_queue[0].mark;
       re_prompt <= re_queue[0].prompt;
+      re_line <= re_queue[0].line;
     end else begin
       re_valid <= 1'b0;
       re_mark <= 1'b0;
@@ -304,10 +328,36 @@ module langkawi_pdcch_tb;
   // LLR READY
 
   int unsigned llr_random = 32'h2;
+  bit hold_active = 1'b0;                          // the final beat of hold_tag is held back
+  logic [7:0] hold_tag = '0;
+  int unsigned hold_cycles = 0;
+  longint hold_request_cycle = -1;                 // reg_req of the read raised against it
+
+  // Index of the beat that the next transfer will carry, counting one taken at this edge
+  function automatic int upcoming_beat();
+    int index = next_expected();
+    if (llr_valid && llr_ready && index < expected_count) begin
+      index++;
+      while (index < expected_count && dropped[expected[index][47:40]])
+        index++;
+    end
+    return index;
+  endfunction
+
+  function automatic bit is_held_beat(input int index);
+    return index < expected_count && expected[index][32] && expected[index][47:40] == hold_tag;
+  endfunction
 
   always @(posedge clk) begin
+    logic ready;
     llr_random = next_random(llr_random);
-    llr_ready <= (llr_random % 100) >= llr_stall;
+    ready = (llr_random % 100) >= llr_stall;
+    if (hold_active && llr_valid && llr_ready && is_held_beat(next_expected()))
+      hold_active = 1'b0;
+    if (hold_active && is_held_beat(upcoming_beat())
+        && (hold_request_cycle < 0 || cycle - hold_request_cycle < longint'(hold_cycles)))
+      ready = 1'b0;
+    llr_ready <= ready;
   end
 
   // CORE-SIDE MONITOR
@@ -544,15 +594,32 @@ module langkawi_pdcch_tb;
     reg_req = 1'b1;
   endtask
 
-  function automatic void check_read(input logic [127:0] word, input logic [31:0] data);
-    if (word[127:120] == OP_REG_READ && (data & word[95:64]) != (word[31:0] & word[95:64]))
-      fail($sformatf("cmd.hex line %0d: register 0x%02h read %08h, expected %08h under mask %08h", command_line,
-                     word[39:32], data, word[31:0], word[95:64]));
+  // A read takes its own value, the value of the EITHER word that follows it, or either of the two.
+  function automatic void check_read(input logic [127:0] word, input logic [31:0] data, input int line,
+                                     input logic [31:0] other = '0, input int accept = ACCEPT_OWN,
+                                     input string context_text = "");
+    logic [31:0] mask = word[95:64];
+    bit own_ok = (data & mask) == (word[31:0] & mask);
+    bit other_ok = (data & mask) == (other & mask);
+    string wanted;
+    if (word[127:120] != OP_REG_READ)
+      return;
+    case (accept)
+      ACCEPT_OTHER: wanted = $sformatf("%08h", other & mask);
+      ACCEPT_BOTH: wanted = $sformatf("%08h or %08h", word[31:0] & mask, other & mask);
+      default: wanted = $sformatf("%08h", word[31:0] & mask);
+    endcase
+    if (accept == ACCEPT_OWN ? !own_ok : accept == ACCEPT_OTHER ? !other_ok : !(own_ok || other_ok))
+      fail($sformatf("cmd.hex line %0d: register 0x%02h read %08h, expected %s under mask %08h%s", line,
+                     word[39:32], data, wanted, mask, context_text));
   endfunction
 
-  task automatic register_access(input logic [127:0] word);
+  task automatic register_access(input logic [127:0] word, input int line, input logic [31:0] other = '0,
+                                 input int accept = ACCEPT_OWN, input bit held = 1'b0);
     logic [31:0] data;
     raise_request(word);
+    if (held)
+      hold_request_cycle = cycle;
     do
       @(posedge host_clk);
     while (!reg_ack);
@@ -564,7 +631,33 @@ module langkawi_pdcch_tb;
       @(posedge host_clk);
     while (reg_ack);
     last_host_cycle = cycle;
-    check_read(word, data);
+    check_read(word, data, line, other, accept);
+  endtask
+
+  // BACKGROUND ACCESS
+
+  bit background_busy = 1'b0;
+
+  task automatic background_access(input logic [127:0] word, input int line, input logic [31:0] other,
+                                   input int accept);
+    background_busy = 1'b1;
+    register_access(word, line, other, accept);
+    background_busy = 1'b0;
+  endtask
+
+  task automatic wait_background();
+    while (background_busy)
+      @(posedge host_clk);
+  endtask
+
+  // HELD LAST BEAT
+
+  task automatic held_read(input logic [127:0] word, input int line, input logic [31:0] other, input int accept);
+    while (!(llr_valid && llr_last && is_held_beat(next_expected()))) begin
+      @(posedge clk);
+      last_command_cycle = cycle;
+    end
+    register_access(word, line, other, accept, 1'b1);
   endtask
 
   // RESETS
@@ -608,6 +701,89 @@ module langkawi_pdcch_tb;
     last_release = $realtime;
   endtask
 
+  // CUT ACCESS
+  // A core reset falls a set number of clk cycles after reg_req rises. The host side records
+  // whether it saw reg_ack before rst_n fell and, if not, at which host edge after the fall.
+
+  bit cut_fallen = 1'b0;
+  bit cut_released = 1'b0;
+  bit cut_acknowledged_before = 1'b0;              // of the latest cut access
+  int cut_before_count = 0;
+  int cut_window_count = 0;
+  int cut_after_count = 0;
+
+  task automatic cut_reset(input int unsigned delay, input int unsigned cycles, input logic [7:0] tag);
+    repeat (delay)
+      @(posedge clk);
+    #(DRIVE_DELAY_NS);
+    rst_n = 1'b0;
+    cut_fallen = 1'b1;
+    repeat (cycles) begin
+      @(posedge clk);
+      last_command_cycle = cycle;
+    end
+    #(DRIVE_DELAY_NS);
+    rst_n = 1'b1;
+    last_release = $realtime;
+    if (tag != NO_TAG)
+      dropped[tag] = 1'b1;
+    cut_released = 1'b1;
+  endtask
+
+  task automatic cut_access(input logic [127:0] word, input int line, input logic [127:0] reset_word,
+                            input logic [31:0] other, input bit has_other);
+    logic [31:0] data;
+    int edges_after_fall = 0;
+    int accept;
+    string context_text;
+    if (reset_word[31:0] < MIN_RESET_CYCLES)
+      fail($sformatf("CORE_RESET of %0d cycles, under the minimum of %0d", reset_word[31:0], MIN_RESET_CYCLES));
+    cut_fallen = 1'b0;
+    cut_released = 1'b0;
+    raise_request(word);
+    fork
+      cut_reset(reset_word[63:48], reset_word[31:0], reset_word[47:40]);
+    join_none
+    do begin
+      @(posedge host_clk);
+      if (cut_fallen)
+        edges_after_fall++;
+    end while (!reg_ack);
+    data = reg_rdata;
+    last_host_cycle = cycle;
+    cut_acknowledged_before = !cut_fallen;
+    if (cut_fallen && !rst_n && edges_after_fall > ACK_CROSSING_HOST_CYCLES)
+      fail($sformatf("cmd.hex line %0d: reg_ack rose %0d host cycles after rst_n fell, with the core still in reset",
+                     line, edges_after_fall));
+    #(DRIVE_DELAY_NS);
+    reg_req = 1'b0;
+    do
+      @(posedge host_clk);
+    while (reg_ack);
+    while (!cut_released)
+      @(posedge clk);
+    last_host_cycle = cycle;
+
+    if (cut_acknowledged_before) begin
+      cut_before_count++;
+      accept = ACCEPT_OTHER;
+      context_text = $sformatf(", reg_ack seen before rst_n fell %0d cycles after reg_req", reset_word[63:48]);
+    end else if (edges_after_fall <= ACK_CROSSING_HOST_CYCLES) begin
+      cut_window_count++;
+      accept = ACCEPT_BOTH;
+      context_text = $sformatf(", rst_n fell %0d cycles after reg_req and reg_ack came at host edge %0d after",
+                               reset_word[63:48], edges_after_fall);
+    end else begin
+      cut_after_count++;
+      accept = ACCEPT_OWN;
+      context_text = $sformatf(", rst_n fell %0d cycles after reg_req and reg_ack came at host edge %0d after",
+                               reset_word[63:48], edges_after_fall);
+    end
+    if (!has_other)
+      accept = ACCEPT_OWN;
+    check_read(word, data, line, other, accept, context_text);
+  endtask
+
   // A register command followed by HOST_RESET is cut by that reset two host
   // cycles after reg_req rises, whether or not it has been acknowledged.
   task automatic interrupted_access(input logic [127:0] word, input int unsigned cycles);
@@ -625,7 +801,7 @@ module langkawi_pdcch_tb;
       @(posedge host_clk);
     while (!reg_ack);
     last_host_cycle = cycle;
-    check_read(word, reg_rdata);
+    check_read(word, reg_rdata, command_line);
     host_reset(cycles, 1'b1);
   endtask
 
@@ -639,6 +815,9 @@ module langkawi_pdcch_tb;
   event never;
 
   task automatic finish_run();
+    wait_background();
+    if (hold_active)
+      fail($sformatf("the final beat of occasion %0d is still held for a read at DONE", hold_tag));
     while (re_queue.size() != 0) begin
       @(posedge clk);
       last_command_cycle = cycle;
@@ -656,6 +835,9 @@ module langkawi_pdcch_tb;
     if (test_name == "workload" && (first_llr_worst < 0 || drain_worst < 0))
       fail("the workload run measured no full occasion with llr_ready held high");
     $display("LLRs at the bounds: %0d at %0d, %0d at -%0d", upper_bound_llrs, LLR_LIMIT, lower_bound_llrs, LLR_LIMIT);
+    if (cut_before_count + cut_window_count + cut_after_count > 0)
+      $display("Accesses cut by a core reset: %0d acknowledged before rst_n fell, %0d within %0d host cycles after, %0d later",
+               cut_before_count, cut_window_count, ACK_CROSSING_HOST_CYCLES, cut_after_count);
     if (llr_total > 0 && scale_written)
       $display("Mean LLR magnitude %0.2f over %0d LLRs, with LLR_SCALE written by the run",
                real'(llr_magnitude_sum) / real'(llr_total), llr_total);
@@ -686,7 +868,14 @@ module langkawi_pdcch_tb;
 
   initial begin
     logic [127:0] word;
+    logic [127:0] either;
+    logic [127:0] cut_word;
     int unsigned waited;
+    int line;
+    int accept;
+    bit has_either;
+    bit cut_next = 1'b0;
+    bit background_next = 1'b0;
 
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
@@ -730,21 +919,80 @@ module langkawi_pdcch_tb;
       word = commands[index];
       command_line = index + 1;
       last_command_cycle = cycle;
+      if (!(word[127:120] inside {OP_RE, OP_RE_WAIT, OP_IDLE}))
+        wait_background();
+      if ((cut_next || background_next) && !(word[127:120] inside {OP_REG_WRITE, OP_REG_READ}))
+        fail($sformatf("cmd.hex line %0d: a cut CORE_RESET or BACKGROUND must be followed by a register command",
+                       index + 1));
       case (word[127:120])
         OP_REG_WRITE, OP_REG_READ: begin
-          if (index + 1 < command_count && commands[index + 1][127:120] == OP_HOST_RESET) begin
+          line = index + 1;
+          has_either = 1'b0;
+          either = '0;
+          accept = ACCEPT_OWN;
+          if (index + 1 < command_count && commands[index + 1][127:120] == OP_EITHER) begin
+            if (word[127:120] != OP_REG_READ)
+              fail($sformatf("cmd.hex line %0d: EITHER follows a write", index + 2));
+            either = commands[index + 1];
+            has_either = 1'b1;
+            index++;
+            case (int'(either[33:32]))
+              EITHER_ANY:
+                accept = ACCEPT_BOTH;
+              EITHER_AFTER_CUT:
+                accept = cut_acknowledged_before ? ACCEPT_OTHER : ACCEPT_OWN;
+              EITHER_CUT_READ:
+                if (!cut_next)
+                  fail($sformatf("cmd.hex line %0d: EITHER of rule 2 after a read that is not cut", index + 1));
+              default:
+                fail($sformatf("cmd.hex line %0d: EITHER of rule %0d", index + 1, either[33:32]));
+            endcase
+          end
+          if (cut_next) begin
+            cut_next = 1'b0;
+            cut_access(word, line, cut_word, either[31:0], has_either);
+          end else if (background_next) begin
+            background_next = 1'b0;
+            background_line = line;
+            fork
+              background_access(word, line, either[31:0], accept);
+            join_none
+            wait (reg_req);
+            background_request_cycle = cycle;
+            background_watch = 1'b1;
+          end else if (hold_active && hold_request_cycle < 0 && word[127:120] == OP_REG_READ) begin
+            held_read(word, line, either[31:0], accept);
+          end else if (index + 1 < command_count && commands[index + 1][127:120] == OP_HOST_RESET) begin
             if (commands[index + 1][32])
               acknowledged_access(word, commands[index + 1][31:0]);
             else
               interrupted_access(word, commands[index + 1][31:0]);
             index++;
           end else begin
-            register_access(word);
+            register_access(word, line, either[31:0], accept);
           end
         end
 
+        OP_EITHER:
+          fail($sformatf("cmd.hex line %0d: EITHER must follow a read", index + 1));
+
+        OP_BACKGROUND:
+          background_next = 1'b1;
+
+        OP_HOLD_LAST: begin
+          if (hold_active)
+            fail($sformatf("cmd.hex line %0d: a second HOLD_LAST before the read of the first", index + 1));
+          if (beats_done_through(word[47:40]))
+            fail($sformatf("cmd.hex line %0d: the final beat of occasion %0d has already been taken", index + 1,
+                           word[47:40]));
+          hold_tag = word[47:40];
+          hold_cycles = word[31:0];
+          hold_request_cycle = -1;
+          hold_active = 1'b1;
+        end
+
         OP_RE:
-          re_queue.push_back('{prompt: word[67], mark: word[66], first: word[65], sos: word[64],
+          re_queue.push_back('{line: index + 1, prompt: word[67], mark: word[66], first: word[65], sos: word[64],
                                exp1: word[75:72], exp0: word[71:68], data1: word[63:32], data0: word[31:0]});
 
         OP_RE_WAIT:
@@ -769,7 +1017,12 @@ module langkawi_pdcch_tb;
           end
 
         OP_CORE_RESET:
-          core_reset(word[31:0], word[47:40]);
+          if (word[32]) begin
+            cut_next = 1'b1;
+            cut_word = word;
+          end else begin
+            core_reset(word[31:0], word[47:40]);
+          end
 
         OP_HOST_RESET: begin
           if (word[32])
