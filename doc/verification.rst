@@ -121,7 +121,7 @@ The opcode of a command is in [127:120].
        of them, 1 the read's own value unless the host saw the access cut by
        the latest core reset acknowledged before ``rst_n`` fell, and this
        value if it did, 2 (only on a cut read) as 1, and either value if
-       ``reg_ack`` came within the crossing window.
+       ``reg_ack`` was seen by the fourth host edge after the fall.
    * - 0x0d
      - BACKGROUND
      - The next register command runs beside the command thread, which goes
@@ -149,10 +149,11 @@ is checked.
 A register command cut by a core reset runs the handshake as usual while the
 reset falls and is released on its own schedule. The host side notes whether
 it saw ``reg_ack`` high at a host edge before ``rst_n`` fell and, if not, at
-which host edge after the fall. An acknowledge at one of the first four host
-edges after the fall is taken to have been crossing already (the crossing
-window of the interface notes, Resets). A later ``reg_ack`` while ``rst_n``
-is still low fails the run. The model gives the value that the access reads
+which host edge after the fall. The interface notes (Resets) let an
+acknowledge that was already crossing raise ``reg_ack`` on the first three
+host edges after the fall. The bench samples the pins before each edge, so it
+sees such an acknowledge by the fourth edge, and a later ``reg_ack`` while
+``rst_n`` is still low fails the run. The model gives the value that the access reads
 when it is carried out after the reset and, in the EITHER word, the value
 before it. A cut write is carried out after the reset in the model, and the
 next read of the register carries the other outcome in an EITHER word of
@@ -299,8 +300,8 @@ Checks at the ports
   ``reg_req`` has fallen, and ``reg_rdata`` stays unchanged while ``reg_ack``
   is high. After an access cut by a host reset, an acknowledge without a
   request is allowed until the next handshake completes.
-* An access cut by a core reset is acknowledged within the crossing window or
-  after ``rst_n`` has risen, and its read data and the register's value
+* An access cut by a core reset is acknowledged by the fourth host edge after
+  ``rst_n`` falls or after ``rst_n`` has risen, and its read data and the register's value
   afterwards follow the rules above.
 * Register reads match the model under the case's mask.
 * A watchdog fails the run when no RE, beat, register access or command has

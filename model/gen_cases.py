@@ -892,9 +892,9 @@ def reset_sweep(b):
     b.read_status()
     b.note("A read and a write of CARRIER are each cut by a core reset of 9 cycles that falls 0 to 26")
     b.note("cycles after reg_req rises. The read must return 0x108, the value after the reset, or, only")
-    b.note("if the host saw reg_ack before rst_n fell or reg_ack rose within the crossing window after,")
-    b.note("the value before it. The write must hold after the reset unless the host saw reg_ack before")
-    b.note("rst_n fell, and reg_ack must not rise after that window while the core is in reset.")
+    b.note("if the host saw reg_ack before rst_n fell or reg_ack rose on one of the first three host")
+    b.note("edges after the fall, the value before it. The write must hold after the reset unless the")
+    b.note("host saw reg_ack before rst_n fell, and reg_ack must not rise later while rst_n is low.")
 
 
 def status_at_last_beat(b):

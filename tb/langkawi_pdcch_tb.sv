@@ -15,7 +15,9 @@ module langkawi_pdcch_tb;
   localparam int MIN_RESET_CYCLES = 4;
   localparam int POWER_UP_HOST_CYCLES = 6;         // both pins low
   localparam int POWER_UP_GAP_HOST_CYCLES = 20;    // core running, host side still in reset
-  localparam int ACK_CROSSING_HOST_CYCLES = 4;    // an acknowledge crossing when rst_n falls (interface notes, Resets)
+  // A reg_ack raised on the first three host edges after rst_n falls may carry an acknowledge that was
+  // already crossing (interface notes, Resets). The bench samples before the edge, so it sees one by the fourth.
+  localparam int ACK_CROSSING_HOST_CYCLES = 4;
   localparam real HOST_PERIOD_NS = 4.069;
   localparam real HOST_PHASE_NS = 1.371;
 
