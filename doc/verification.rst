@@ -239,7 +239,7 @@ Runs
        ``host_rst_n`` rises, with the core idle.
    * - ``+test=handshake``
      - A read and a write of CARRIER cut by a core reset of 9 cycles at each
-       of 0 to 26 cycles after ``reg_req`` rises. Then thirty 1-symbol
+       of 0 to 43 cycles after ``reg_req`` rises. Then thirty 1-symbol
        occasions whose last beat is held while STATUS is read, the beat
        transferring 2 to 11 cycles after ``reg_req`` rises (three times each,
        since the host clock meets ``clk`` at two phases). STATUS must show

@@ -878,10 +878,11 @@ def case_registers(b):
 
 
 def reset_sweep(b):
-    # Reads and writes of CARRIER, each cut by a core reset of 9 cycles that falls 0 to 26 cycles after
-    # reg_req rises, from before the core has seen the request to after the host has seen reg_ack.
+    # Reads and writes of CARRIER, each cut by a core reset of 9 cycles that falls 0 to 43 cycles after
+    # reg_req rises, from before the core has seen the request to after the host has seen reg_ack, which
+    # comes at most 8 host cycles (36 clk cycles) after reg_req.
     carrier_reset = lm.STAGED_RESET[lm.CARRIER]
-    for delay in range(27):
+    for delay in range(44):
         b.write(lm.CARRIER, ((0xA5 + delay) << 16) | 0x85)
         b.cut_reset(delay)
         b.read(lm.CARRIER)
@@ -890,7 +891,7 @@ def reset_sweep(b):
         b.read(lm.CARRIER)
         b.write(lm.CARRIER, carrier_reset)
     b.read_status()
-    b.note("A read and a write of CARRIER are each cut by a core reset of 9 cycles that falls 0 to 26")
+    b.note("A read and a write of CARRIER are each cut by a core reset of 9 cycles that falls 0 to 43")
     b.note("cycles after reg_req rises. The read must return 0x108, the value after the reset, or, only")
     b.note("if the host saw reg_ack before rst_n fell or reg_ack rose on one of the first three host")
     b.note("edges after the fall, the value before it. The write must hold after the reset unless the")
