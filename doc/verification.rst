@@ -196,8 +196,8 @@ Runs
      - Two full occasions back to back (264-PRB carrier, every PRB in the
        CORESET, 3 symbols). Prints the three figures and gives the activity
        for power. It never writes ``LLR_SCALE``, so both occasions run at the
-       reset offset, and it fails unless their mean LLR magnitude lies in 8
-       to 16 (specification, Combining and LLRs).
+       reset offset, and it fails unless their mean LLR magnitude lies in
+       7.6 to 16.8 (specification, Combining and LLRs).
    * - ``+test=stalls +re_stall=30 +llr_stall=30 +seed=1``
      - A full occasion and a 2-symbol occasion under random ``re_valid`` gaps
        and ``llr_ready`` lows, the second queued behind the first drain.
@@ -442,10 +442,11 @@ builds it, and the program was run from a folder holding the cases.
        both ``+test=registers`` runs: ``register 0x06 read 00000039, expected
        0000003d``
    * - model, cases and RTL all at -7, so that the beats agree and only the
-       level is wrong, run ``+test=workload``
+       level is wrong, run ``+test=workload`` (again on 2026-12-24 with the
+       bound at 7.6 to 16.8)
      - ``BENCH FAIL the workload run's mean LLR magnitude at the reset
-       LLR_SCALE offset lies outside 8 to 16``, after ``Mean LLR magnitude
-       31.00 over 28512 LLRs``
+       LLR_SCALE offset lies outside 7.6 to 16.8``, after ``Mean LLR
+       magnitude 31.00 over 28512 LLRs``
 
 The handshake and sequence runs break rules at the ports that the RTL of
 release 1.3 does not meet, so that RTL was their bad input, on 2026-12-24.

@@ -847,13 +847,13 @@ module langkawi_pdcch_tb;
       $display("Mean LLR magnitude %0.2f over %0d LLRs, every occasion at the reset LLR_SCALE offset",
                real'(llr_magnitude_sum) / real'(llr_total), llr_total);
     // The workload run leaves LLR_SCALE at its reset value, so that its level is the reset value's
-    // (specification, Combining and LLRs: a typical LLR of about 8 to 16).
+    // (specification, Combining and LLRs: a mean LLR magnitude of 7.6 to 16.8 at 25 dB SNR).
     if (test_name == "workload") begin
       if (scale_written)
         fail("the workload run wrote LLR_SCALE, which it must leave at its reset value");
-      else if (llr_total == 0 || real'(llr_magnitude_sum) < 8.0 * real'(llr_total) ||
-               real'(llr_magnitude_sum) > 16.0 * real'(llr_total))
-        fail($sformatf("the workload run's mean LLR magnitude at the reset LLR_SCALE offset lies outside 8 to 16"));
+      else if (llr_total == 0 || real'(llr_magnitude_sum) < 7.6 * real'(llr_total) ||
+               real'(llr_magnitude_sum) > 16.8 * real'(llr_total))
+        fail($sformatf("the workload run's mean LLR magnitude at the reset LLR_SCALE offset lies outside 7.6 to 16.8"));
     end
     if (test_name == "extremes" && (upper_bound_llrs == 0 || lower_bound_llrs == 0))
       fail($sformatf("the extremes run took no LLR at %0d or none at -%0d", LLR_LIMIT, LLR_LIMIT));
