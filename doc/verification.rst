@@ -515,12 +515,15 @@ Results
        90%
      - the same run
    * - mutants, all
-     - 23 of 30 caught, against 26. The seven survivors are the first seven
-       below
-     - ``signoff run signoff/langkawi_pdcch.toml --only mutants``, signoff
-       1.6d, 2026-12-23
+     - 23 of 30 caught, against 26. The seven survivors are the first eight
+       rows below except ``weight_gen``, whose mutant the command set aside
+       by its own rule and drew again
+     - ``signoff run signoff/langkawi_pdcch.toml --only mutants -j 3``,
+       signoff 1.6d, 2026-12-24
    * - mutants, control
-     - 17 of 20 caught, against 14. The survivors are the last three below
+     - 18 of 20 caught and one proved equivalent (``occasion_seq``, the
+       ``occ_abort`` match in the logic of ``done``), against 14. The
+       survivors are the ``intake`` and ``dmrs_est`` rows below
      - the same run
    * - model self-checks
      - 45 of 45 tests pass, the level test at the reset offset among them,
@@ -579,6 +582,18 @@ below answers those three from inside the design.
      - the read returns the same word, and the next weight is needed at least
        four words later. The only read that the unchanged design makes there
        is of the target after the final symbol, which is never used
+   * - ``drain_seq``: rank bit 5 of ``cur_target_q`` stuck at 0
+     - the current weight's target loses 32 from ranks 32 to 63, 96 to 127,
+       160 to 191 and 224 to 255 in the write snoop, the read return and the
+       read of the current weight
+     - the target is used only while the current hold register is empty,
+       which happens for rank 0 alone (from the start until the first weight,
+       and after the final shift). Every later weight is held as the next one
+       at least 3 cycles before its shift, because the generator writes a rank
+       every 3 cycles, the lane takes one every 9, and the read of the next
+       weight is back 5 cycles after the shift before, with shifts at least 8
+       cycles apart. Coverage shows that the read of the current weight
+       (``hold_cur``) is never made
    * - ``ctrl_regs``: third stage of the PRB count's last-word flag inverted
      - the armed set's PRB count is flagged ready about 12 cycles early
      - the start also waits for the first symbol's scrambling sequence, which
