@@ -80,10 +80,13 @@ and the sign-off command.
        unconstrained endpoints. ``scan_en`` also needs its ``scan_`` budget in
        ``shift``.
      - serious
-     - Every port has a delay or a bound in every mode.
+     - Every port has a delay or a bound in every mode. ``scan_en`` is free
+       in ``shift`` and timed from its port under the 3000 ps budget, not
+       held at 1 by case analysis.
      - ``signoff run --early`` in both modes in CI; the flow's
-       unconstrained-endpoint check; the whole sign-off run of R06 in both
-       modes (sdc, constrained, slack)
+       unconstrained-endpoint check; the whole sign-off run of R14 in both
+       modes (sdc, constrained, slack in ``shift`` through the scan
+       enable's tree)
    * - R9
      - The macro stack (84 + 17 + 84 um) with the 14 um row rule needs a
        199 um core, but 52% utilization gave 198.3 um.

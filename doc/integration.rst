@@ -270,8 +270,8 @@ have no hold check. The host must therefore:
 * take ``reg_rdata`` only while ``reg_ack`` is high,
 * raise ``reg_req`` again only after it has seen ``reg_ack`` low.
 
-An access takes about 3 host cycles and 4 core cycles from ``reg_req`` to
-``reg_ack``.
+An access takes at most 8 host cycles from ``reg_req`` to ``reg_ack``
+(interface notes, Register port).
 
 Scan
 ----
@@ -291,13 +291,15 @@ a synchronizer's first stage. The scan flops of the kit have an inverted
 output only, so a chain may invert the data. The chain file gives the order
 of the registers in every chain, and the netlist the inversions along it.
 
-In shift, ``scan_en`` and ``test_mode`` are 1, both clocks run at 10 ns
-(100 MHz), the tester holds ``rst_n`` and ``host_rst_n`` high, and the scan
-ports have 3000 ps of input and output delay. ``test_mode`` bypasses the
-reset synchronizers, so that the pins control reset in test. ``scan_en`` is
-also the test enable of every clock gate. In function both must be tied to 0.
-Capture with ``test_mode`` high and ``scan_en`` low has no constraints of its
-own and has not been timed.
+In shift, ``test_mode`` is 1, both clocks run at 10 ns (100 MHz), the tester
+holds ``rst_n`` and ``host_rst_n`` high, and the scan ports have 3000 ps of
+input and output delay. ``scan_en`` is left free in the shift constraints and
+is timed from its port within that budget, so that its change between shift
+and capture must reach every scan flop and clock gate within one 10 ns cycle.
+The paths through both inputs of every scan mux are therefore timed in that
+mode, which also covers capture at 10 ns. ``test_mode`` bypasses the reset
+synchronizers, so that the pins control reset in test. ``scan_en`` is also the
+test enable of every clock gate. In function both must be tied to 0.
 
 Power
 -----

@@ -254,8 +254,8 @@ Runs
        background 10 to 12 cycles before that symbol's first RE is taken.
 
 Every occasion but the workload run's programs its own ``LLR_SCALE``. One that
-needs no particular offset is run at -3, the reset value, which gives LLRs of
-about 8 to 16; where every LLR lay at 31 or -31, the bench would compare only
+needs no particular offset is run at -3, the reset value, which gives a mean
+LLR magnitude of 7.6 to 16.8; where every LLR lay at 31 or -31, the bench would compare only
 the signs and miss faults in the lane's arithmetic. The workload run writes no
 ``LLR_SCALE`` at all, so that a wrong reset value shows in its beats and in its
 level. Every run prints the mean LLR magnitude of the beats that it took; on
@@ -376,8 +376,8 @@ they check that
 * the reset value of ``LLR_SCALE`` reads 0x3D, an offset of -3,
 * every LLR byte of every case lies in -31 to 31, and all 1,188 beats of the
   extremes run's full-CORESET occasion carry only 31 and -31,
-* a clean three-symbol occasion at the reset offset has a mean LLR magnitude
-  of 8 to 16 with no LLR at the bound (9.0 at -3).
+* a three-symbol occasion at 25 dB SNR at the reset offset has a mean LLR
+  magnitude of 7.6 to 16.8 with no LLR at the bound (9.02 at -3).
 
 For the commands whose outcome depends on timing they check that
 
