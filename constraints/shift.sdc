@@ -71,6 +71,14 @@ set_input_delay {*}$host_clock -min 0 [get_ports {scan_in[31]}]
 set_output_delay {*}$host_clock -max 3000 [get_ports {scan_out[31]}]
 set_output_delay {*}$host_clock -min 0 [get_ports {scan_out[31]}]
 
+# The scan enable reaches the registers of both clocks, so it has the scan budget against each. It is
+# one tester signal timed against each clock on its own, not a crossing, so the delay against one
+# clock is not carried to the other clock's registers, where the crossing bound would take it.
+set_input_delay {*}$host_clock -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$host_clock -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks host_clk]
+set_false_path -from [get_clocks host_clk] -through [get_ports scan_en] -to [get_clocks clk]
+
 # HOST CROSSINGS
 set request_sync [get_pins {*u_request_sync.meta_q*/D}]
 set ack_sync [get_pins {*u_ack_sync.meta_q*/D}]

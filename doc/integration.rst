@@ -50,48 +50,36 @@ and d640ff6. R06, the first routed database, is in its own record.
 Release 1.3
 -----------
 
-Release 1.3 was to correct one erratum of release 1.2 and change nothing
-else at the block's boundary. Its release build failed (R13: the patched
-netlist's ``offset_s[2]`` and ``act_offset[2]`` differ from the RTL, and one
-patch pin's slew is over the limit), so release 1.3 is not made and the
-views to integrate remain release 1.2's, built from commit 5caf315. The
-planned change:
+Release 1.3 is a new layout (run R14) of RTL that corrects release 1.2's
+reset value of ``LLR_SCALE`` and five faults at the ports. The outline, the
+pins and their order come from the same floorplan settings as release 1.2's,
+and the port budgets are the same, but placement, clock tree, scan chains
+and every view are new, so a chip takes all of release 1.3's views
+together. What a chip sees changes as follows:
 
-=====================  ===========================  ===========================
-item                   release 1.2                  release 1.3
-=====================  ===========================  ===========================
-LLR range              -31 to 31                    -31 to 31
-``LLR_SCALE`` reset    0x39 (offset -7)             0x3D (offset -3)
-typical LLR at reset   31.0, every LLR at the bound 9.0 in the model
-=====================  ===========================  ===========================
+==========================  ================================  ================================
+item                        release 1.2                       release 1.3
+==========================  ================================  ================================
+``LLR_SCALE`` reset         0x39 (offset -7)                  0x3D (offset -3)
+LLR level at reset          every LLR at the bound of 31      mean magnitude 9.02 in the model
+register access             about 3 host cycles to            at most 8 host cycles to
+                            ``reg_ack``, no stated bound      ``reg_ack``, and ``reg_ack``
+                                                              falls at most 8 host cycles
+                                                              after ``reg_req``
+request across a core       acknowledged during the reset,    carried out after the reset, on
+reset                       read data 0 or the write lost     the reset values
+RE after an aborting RE     discarded, armed occasion lost    starts the armed occasion, or
+                                                              waits with ``re_ready`` low
+STATUS at the last beat     could read the new state with     state and count change together
+                            the old count
+next occasion's start       could precede the last loop       waits for it (``re_ready`` low,
+                            update of the one before          at most 29 cycles)
+==========================  ================================  ================================
 
-Release 1.2's reset value had the direction of the offset wrong: a lower
-offset gives larger LLRs, and at -7 every LLR of a clean occasion lies at
-the bound. At -3 a clean three-symbol occasion has a mean LLR magnitude of
-9.0 in the reference model, and the bench's workload run, two full occasions
-at 25 dB that never write ``LLR_SCALE``, saw 12.04 over 28,512 LLRs.
-Software that sets ``LLR_SCALE`` for every occasion is not affected.
-
-The change was made as an ECO on release 1.2's routed and closed database
-(``runs/r13_erratum_eco.rst``), and sign-off's frozen check holds the
-outline, the pins and their order, the clock tree and the place of every
-cell of that start:
-
-the stage added 4 gates and removed 4, and moved or resized no start cell.
-
-Release 1.3 has no spare cells. A field of 95 groups of 17 RVT gates
-(1.07% of the standard-cell area, every register within 29 um of a group)
-was placed by the same stage, but on five tries the router stopped or left 91 to 94
-markers between the spares' tie nets and the start's wires, mostly in the
-channels between the macro columns, and the field was taken out of the
-release (``flow/spare_cells.tcl``, ``SPARE_PREFIX`` in the Makefile). A
-later correction therefore again needs new cells in the base layers, as
-this one did. No spare flip-flops were planned: a register that no clock
-reaches is reported by ``check_setup``, which sign-off's constrained check
-wants clean, sign-off's equivalence would find a register that the
-synthesized netlist lacks, and the project's scan check wants every
-flip-flop on a chain. This rests on those checks' stated rules; no run with
-a spare flip-flop was made.
+Software that sets ``LLR_SCALE`` for every occasion is not affected by the
+reset value. The interface notes give the rules that these rows now meet
+(RE input, Register port, Resets, Occasion sequence). Release 1.3 has no
+spare cells.
 
 Release 1.2
 -----------

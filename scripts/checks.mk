@@ -12,7 +12,7 @@ CHECK_CLOCK = FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl CLOCK_DB=$(CHECK_TREE_DB) CLOCK
 CHECK_PYTHON = $(OPENROAD) -threads 1 -python -exit -no_splash
 
 .PHONY: checks checks-bad check-cell-models
-.PHONY: check-clock check-clock-grt clock-levels check-hold-buffers check-vt check-utilization check-fourstate check-scan
+.PHONY: check-clock check-clock-grt clock-levels hold-spef-corners check-hold-buffers check-vt check-utilization check-fourstate check-scan
 .PHONY: check-clock-bad check-hold-buffers-bad check-vt-bad check-utilization-bad check-fourstate-bad check-scan-bad
 
 checks: check-clock check-hold-buffers check-vt check-utilization check-fourstate check-scan check-views check-ports \
@@ -37,6 +37,12 @@ check-clock-grt:
 clock-levels:
 	FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl CLOCK_DB=$(CHECK_TREE_DB) CLOCK_SPEF=$(CHECK_SPEF) \
 		$(OPENROAD) -threads 8 -exit -no_splash scripts/clock_levels.tcl
+
+# The final database's hold misses at FF with the flow's constraints, timed with the SPEF read once as the
+# flow's final report reads it and then for each corner as sign-off reads it, for the run records.
+hold-spef-corners:
+	FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl HOLD_DB=$(FINAL_RESULTS)/6_final.odb HOLD_SPEF=$(FINAL_RESULTS)/6_final.spef \
+		$(OPENROAD) -threads 8 -exit -no_splash scripts/hold_spef_corners.tcl
 
 check-hold-buffers:
 	$(CHECK_PYTHON) scripts/check_hold_buffers.py $(CHECK_TREE_DB)
