@@ -16,7 +16,8 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/langkawi_pdcch/base
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/eco
 ECO2_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/eco2
-FINAL_RESULTS = $(ECO2_RESULTS)
+ECO3_RESULTS = $(FLOW_WORK)/results/asap7/langkawi_pdcch/eco3
+FINAL_RESULTS = $(ECO3_RESULTS)
 
 # The platform config overwrites DONT_USE_CELLS, so the full list goes on the command line. DFFHQx4 has
 # no scan twin, and barring it makes synthesis map every register to DFFHQN.
@@ -37,7 +38,7 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.odb
-close: $(ECO2_RESULTS)/6_final.odb
+close: $(ECO3_RESULTS)/6_final.odb
 gds final-gds: $(FINAL_RESULTS)/6_final.gds
 
 flow-vars:
@@ -137,8 +138,28 @@ $(ECO2_RESULTS)/6_final.odb: $(ECO2_RESULTS)/6_1_fill.odb
 	cp $(ECO2_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_final.sdc
 	$(ECO2_ORFS) do-6_report
 
-$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.odb
-	$(ECO2_ORFS) do-gds
+# A third round buffers the nets that sizing alone left over the slew limit, and changes nothing else.
+ECO3_ORFS = $(ORFS) FLOW_VARIANT=eco3
+ECO3_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/eco3
+STAGE_FILES_eco3 = flow/eco_nets.tcl
+
+$(ECO3_RESULTS)/6_1_fill.odb: $(ECO2_RESULTS)/6_final.odb $(FLOW_STAMPS)/eco3.stamp
+	mkdir -p $(ECO3_RESULTS) $(ECO3_REPORTS)
+	ECO_START_DB=$(abspath $(ECO2_RESULTS)/6_final.odb) \
+	ECO_START_SDC=$(abspath $(ECO2_RESULTS)/6_final.sdc) \
+	ECO_START_SPEF=$(abspath $(ECO2_RESULTS)/6_final.spef) \
+	ECO_DB=$(abspath $@) \
+	ECO_DRC=$(abspath $(ECO3_REPORTS)/6_0_eco_drc.rpt) \
+	ECO_PREFIX=eco3 \
+	$(ECO3_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_nets.tcl RUN_LOG_NAME_STEM=6_0_eco
+	cp $(ECO2_RESULTS)/6_final.sdc $(ECO3_RESULTS)/6_1_fill.sdc
+
+$(ECO3_RESULTS)/6_final.odb: $(ECO3_RESULTS)/6_1_fill.odb
+	cp $(ECO3_RESULTS)/6_1_fill.sdc $(ECO3_RESULTS)/6_final.sdc
+	$(ECO3_ORFS) do-6_report
+
+$(ECO3_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.odb
+	$(ECO3_ORFS) do-gds
 
 # HAND-OFF VIEWS
 include scripts/handoff.mk

@@ -81,8 +81,11 @@ and the sign-off command.
        ``shift``.
      - serious
      - Every port has a delay or a bound in every mode. ``scan_en`` is free
-       in ``shift`` and timed from its port under the 3000 ps budget, not
-       held at 1 by case analysis.
+       in ``shift`` and timed from its port against ``clk`` under the
+       3000 ps budget. The 83 scan enable pins of the ``host_clk`` registers
+       are held at 1, because sign-off bounds a path between the clocks at
+       0.9042 ns, so the enable's change into them is not timed (listed in
+       the README).
      - ``signoff run --early`` in both modes in CI; the flow's
        unconstrained-endpoint check; the whole sign-off run of R14 in both
        modes (sdc, constrained, slack in ``shift`` through the scan

@@ -282,12 +282,16 @@ of the registers in every chain, and the netlist the inversions along it.
 In shift, ``test_mode`` is 1, both clocks run at 10 ns (100 MHz), the tester
 holds ``rst_n`` and ``host_rst_n`` high, and the scan ports have 3000 ps of
 input and output delay. ``scan_en`` is left free in the shift constraints and
-is timed from its port within that budget, so that its change between shift
-and capture must reach every scan flop and clock gate within one 10 ns cycle.
-The paths through both inputs of every scan mux are therefore timed in that
-mode, which also covers capture at 10 ns. ``test_mode`` bypasses the reset
-synchronizers, so that the pins control reset in test. ``scan_en`` is also the
-test enable of every clock gate. In function both must be tied to 0.
+is timed from its port against ``clk`` within that budget, so that its change
+between shift and capture must reach every register and clock gate on
+``clk`` within one 10 ns cycle. The paths through both inputs of their scan
+muxes are therefore timed in that mode, which also covers capture at 10 ns on
+``clk``. The 83 scan enable pins of chain 31's registers on ``host_clk`` are
+held at 1 instead, so the enable's change is not timed there: a path from
+``scan_en`` to them crosses the clocks, and sign-off bounds every such
+crossing at 0.9042 ns, under the 3000 ps budget. ``test_mode`` bypasses the
+reset synchronizers, so that the pins control reset in test. ``scan_en`` is
+also the test enable of every clock gate. In function both must be tied to 0.
 
 Power
 -----

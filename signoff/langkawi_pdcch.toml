@@ -6,11 +6,11 @@ patience = 4
 [vars]
 flow = "build/flow"
 
-# The database handed off is the one after the closing repair's second round (FINAL_RESULTS in the Makefile).
+# The database handed off is the one after the closing repair's third round (FINAL_RESULTS in the Makefile).
 [files]
 synth = "$flow/results/asap7/langkawi_pdcch/base/1_2_yosys.v"
-odb = "$flow/results/asap7/langkawi_pdcch/eco2/6_final.odb"
-gds = "$flow/results/asap7/langkawi_pdcch/eco2/6_final.gds"
+odb = "$flow/results/asap7/langkawi_pdcch/eco3/6_final.odb"
+gds = "$flow/results/asap7/langkawi_pdcch/eco3/6_final.gds"
 
 [[mode]]
 name = "func"
