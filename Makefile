@@ -92,11 +92,12 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 # CLOSING REPAIR
 # The last stage mends the routed database with its extracted parasitics at the slow and fast
 # corners, reroutes what it changed, and hands the result to the flow's final stage as a variant of
-# its own, which extracts it, writes its DEF and netlist and streams its GDS. It runs in two rounds.
+# its own, which extracts it, writes its DEF and netlist and streams its GDS. It runs in three rounds.
 # The first also edits the clock tree (root delay, late leaves), and the second starts from the
 # first one's extraction, so that a register behind a moved leaf is timed with its new wires: on R09
 # the first round's session had put one scan shift path above 0 that sign-off read 0.22 ps short at FF.
-# Sign-off, the hand-off views and the project's own checks read the second round's variant.
+# The third buffers the nets that are still over the slew limit. Sign-off, the hand-off views and the
+# project's own checks read the third round's variant.
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
 ECO2_ORFS = $(ORFS) FLOW_VARIANT=eco2
 ECO_REPORTS = $(FLOW_WORK)/reports/asap7/langkawi_pdcch/eco

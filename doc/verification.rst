@@ -500,20 +500,23 @@ Results
      - result
      - run
    * - bench
-     - all 10 runs pass. First LLR 54 cycles, drain 7,127 cycles, one lane.
-       The workload run's mean LLR magnitude at the reset offset is 12.04
-     - ``signoff run signoff/langkawi_pdcch.toml --only bench,coverage``,
-       signoff 1.6d, 2026-12-23
-   * - bench, 12 runs
-     - the first 10 pass and ``handshake`` and ``sequence`` fail on the RTL
-       of release 1.3 (checks on bad inputs). The bench item took 11 to 14 s
-       with its build
+     - all 12 runs pass on release 1.3's RTL. First LLR 54 cycles, drain
+       7,127 cycles, one lane. The workload run's mean LLR magnitude at the
+       reset offset is 12.04
+     - ``make signoff`` of R14 (release build), signoff 1.6d, 2026-12-24
+   * - bench on the RTL before the port repairs
+     - the first 10 runs pass and ``handshake`` and ``sequence`` fail, as
+       they must. The bench item took 11 to 14 s with its build
      - ``signoff run signoff/langkawi_pdcch.toml --only design,bench``,
        signoff 1.6d, 2026-12-24
+   * - gate simulation
+     - all 12 runs pass on the synthesized and the final netlist, from three
+       random starts and from all ones (24 items)
+     - ``make signoff`` of R14
    * - coverage
-     - lines 99.9% (1,798 of 1,800), branches 99.6% (764 of 767), against
+     - lines 99.9% (1,822 of 1,824), branches 99.6% (778 of 781), against
        90%
-     - the same run
+     - ``make signoff`` of R14
    * - mutants, all
      - 23 of 30 caught, against 26. The seven survivors are the first eight
        rows below except ``weight_gen``, whose mutant the command set aside
@@ -526,10 +529,10 @@ Results
        survivors are the ``intake`` and ``dmrs_est`` rows below
      - the same run
    * - model self-checks
-     - 45 of 45 tests pass, the level test at the reset offset among them,
+     - 58 of 58 tests pass, the level test at the reset offset among them,
        and the cases match their generator
      - ``make ci-model`` and ``python3 model/gen_cases.py --check``,
-       2026-12-23
+       2026-12-24
 
 Known misses
 ------------
