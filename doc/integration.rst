@@ -3,10 +3,10 @@ Langkawi-PDCCH integration notes
 
 Langkawi-PDCCH goes into the modem as a hard block of 342.90 x 217.08 um on
 ASAP7, with its own clock tree, its power grid up to M9 and its scan chains.
-The modem carries two instances. ``make handoff`` rebuilds release 1.2's
-closed database from its commit (release 1.1's database and release 1.2's
-functional ECO), applies release 1.3's functional ECO to it and writes the
-views from that ECO's database into ``build/flow/handoff``:
+The modem carries two instances. ``make handoff`` builds the block from the
+RTL of this checkout (synthesis, the flow and the three rounds of the closing
+repair) and writes the views from the final database into
+``build/flow/handoff``:
 
 ===================================  ============================================================
 file                                 contents
@@ -42,10 +42,10 @@ delay to every arc.
 The SRAM macros have a typical view only. Every SRAM timing, power and IR
 figure below is therefore an estimate.
 
-Figures are given for the database handed off, run R12, which is R11's
-database after the functional ECO (``runs/r12_functional_eco.rst``), and
-for comparison for R11 and for R08, the release builds of commits 19f61a6
-and d640ff6. R06, the first routed database, is in its own record.
+Figures are given for the database handed off, run R14, release 1.3's new
+layout (``runs/r14_port_repairs.rst``), and for comparison for R11 and R12,
+the release builds of commits 19f61a6 and 5caf315. R08 and R06 are in their
+own records.
 
 Release 1.3
 -----------
@@ -171,13 +171,13 @@ any negative slack and on any ``re_`` or ``llr_`` port without a path
 against ``clk_chip``.
 
 ================  ===========================  ===========================  ===========================
-check-ports       R08                          R11                          R12
+check-ports       R11                          R12                          R14
 ================  ===========================  ===========================  ===========================
-SS setup, worst   +6.0 ps, ``llr_ready``       +6.1 ps, ``llr_ready``       +6.1 ps, ``llr_ready``
-SS hold, worst    +126.6 ps, ``re_first``      +126.6 ps, ``re_first``      +126.7 ps, ``re_first``
-FF setup, worst   +99.4 ps, ``llr_ready``      +99.5 ps, ``llr_ready``      +99.5 ps, ``llr_ready``
-FF hold, worst    -30.5 ps, ``llr_data[0]``    +6.8 ps, ``llr_data[25]``    +6.8 ps, ``llr_data[25]``
-result            fail (36 outputs, FF hold)   pass                         pass
+SS setup, worst   +6.1 ps, ``llr_ready``       +6.1 ps, ``llr_ready``       +9.2 ps, ``llr_ready``
+SS hold, worst    +126.6 ps, ``re_first``      +126.7 ps, ``re_first``      +143.3 ps, ``re_first``
+FF setup, worst   +99.5 ps, ``llr_ready``      +99.5 ps, ``llr_ready``      +88.4 ps, ``llr_ready``
+FF hold, worst    +6.8 ps, ``llr_data[25]``    +6.8 ps, ``llr_data[25]``    +5.6 ps, ``llr_data[7]``
+result            pass                         pass                         pass
 ================  ===========================  ===========================  ===========================
 
 The flow keeps ``clk_chip`` at 350 ps at FF as well, where the block's own
@@ -205,24 +205,24 @@ at SS with the 5% late derate, counted through the driving cell of the
 constraints.
 
 ===============================  ===============  ===============  ===============
-clk insertion                    R08              R11              R12
+clk insertion                    R11              R12              R14
 ===============================  ===============  ===============  ===============
-clock check, SS, latest          303.6 ps         303.6 ps         303.6 ps
-clock check, skew                68.6 ps          68.6 ps          68.6 ps
-model SS, latest and earliest    304.7, 211.9 ps  304.7, 211.8 ps  304.7, 211.8 ps
-model TT, latest and earliest    251.0, 169.6 ps  250.9, 169.5 ps  250.9, 169.5 ps
-model FF, latest and earliest    224.2, 147.6 ps  224.2, 147.5 ps  224.2, 147.5 ps
+clock check, SS, latest          303.6 ps         303.6 ps         309.5 ps
+clock check, skew                68.6 ps          68.6 ps          53.4 ps
+model SS, latest and earliest    304.7, 211.8 ps  304.7, 211.8 ps  307.4, 228.0 ps
+model TT, latest and earliest    250.9, 169.5 ps  250.9, 169.5 ps  254.2, 180.4 ps
+model FF, latest and earliest    224.2, 147.5 ps  224.2, 147.5 ps  225.8, 154.1 ps
 ===============================  ===============  ===============  ===============
 
 ``make check-views`` holds the SS model's insertion, with the 5% late
 derate, within 6 ps of the clock check's, counted from the first buffer,
-and passed on R12's views.
+and passed on R14's views.
 
 The insertion is under the 350 ps cap in all three runs. The port results
 above are taken with the tree as built, so they already include it.
 
 ``host_clk`` reaches only the register port's host-side registers near the
-north edge. Its insertion is 87.9 ps at SS in the R12 model. It is
+north edge. Its insertion is at most 90.3 ps at SS in the R14 model. It is
 asynchronous to ``clk`` and needs no balance with it.
 
 Resets
@@ -238,7 +238,7 @@ ports is given in the interface notes.
 At power-up both pins must be low, and ``rst_n`` may rise only after
 ``host_rst_n`` has been low for at least 4 cycles of ``host_clk``. After that
 the interface notes allow either order. The bench releases ``host_rst_n``
-first in nine of its ten runs. The tenth, ``+test=registers
+first in 11 of its 12 runs. The other one, ``+test=registers
 +power_up=core_first``, releases ``rst_n`` first and ``host_rst_n`` 20 host
 cycles later, and makes its first register access in the first host cycle
 after that. The other cases have not been run in that order.
@@ -268,10 +268,10 @@ Every register is a scan flop. Chain i shifts from ``scan_in[i]`` to
 ``scan_out[i]``:
 
 =========  ============  ==================================  ==========
-chains     clock         registers each (R12)                total
+chains     clock         registers each (R14)                total
 =========  ============  ==================================  ==========
-0 to 30    ``clk``       340 or 341                          10,570
-31         ``host_clk``  80                                  80
+0 to 30    ``clk``       341 or 342                          10,574
+31         ``host_clk``  83                                  83
 =========  ============  ==================================  ==========
 
 Chains are stitched by placement, hold at most 400 registers and never end on
@@ -304,21 +304,20 @@ straps cross a 25 um grid (216 for ``VDD`` and 224 for ``VSS``, in
 ``signoff/ir_sources.toml``), which stand for the vias of the chip grid.
 
 ============================  =============  ===============  ===============
-IR drop, SS                   R08            R11              R12
-============================  =============  ===============  ===============
-block, ``VDD``                2.20%          2.20% (13.9 mV)  2.20% (13.9 mV)
-block, ``VSS``                not recorded   1.59% (10.0 mV)  1.59% (10.0 mV)
-left for the chip grid        0.80%          0.80% (5.0 mV)   0.80% (5.0 mV)
-workload power                168.9 mW       169.0 mW         169.0 mW
+IR drop, SS                   R11              R12              R14
+============================  ===============  ===============  ===============
+block, ``VDD``                2.20% (13.9 mV)  2.20% (13.9 mV)  2.19% (13.8 mV)
+block, ``VSS``                1.59% (10.0 mV)  1.59% (10.0 mV)  1.66% (10.4 mV)
+left for the chip grid        0.80% (5.0 mV)   0.80% (5.0 mV)   0.81% (5.1 mV)
+workload power                169.0 mW         169.0 mW         168.4 mW
 ============================  =============  ===============  ===============
 
 The specification allows 3% of 0.63 V per rail in all. The chip grid's drop
 down to the feed points adds to the block's, so the chip grid may drop only
-the rest, 0.80% with the R12 figure.
+the rest, 0.81% with the R14 figure.
 
-The workload power of R12 comes from its sign-off run (``make signoff`` in a
-clean clone of commit 5caf315), at SS in the functional mode. R11's run gave
-the same split within 0.01 mW. The power check gives it by
+The workload power of R14 comes from its sign-off run (``make signoff`` in a
+clean clone at commit 2d99c7d), at SS in the functional mode. The power check gives it by
 group, and ``scripts/power_split.py`` splits each group from that run's own
 power tables. The clock tree is every cell whose output carries a clock,
 which takes in the clock gates and the tree's delay cells.
@@ -326,11 +325,11 @@ which takes in the clock gates and the tree's delay cells.
 ==============  ========  =========  =======  ======  ======
 group, mW       internal  switching  leakage  stated  total
 ==============  ========  =========  =======  ======  ======
-macros          65.50     0.07       2.84     76.00   144.41
-clock tree      5.29      3.64       0.25     0.00    9.18
-registers       7.63      0.41       0.26     0.00    8.30
-combinational   2.71      2.75       1.60     0.00    7.06
-total           81.14     6.86       4.96     76.00   168.95
+macros          65.50     0.06       2.84     76.00   144.40
+clock tree      4.94      3.51       0.24     0.00    8.68
+registers       7.63      0.39       0.26     0.00    8.29
+combinational   2.67      2.76       1.57     0.00    7.00
+total           80.74     6.73       4.91     76.00   168.37
 ==============  ========  =========  =======  ======  ======
 
 The macro figure of 144.4 mW holds two estimates of the same power. The
@@ -343,7 +342,7 @@ the 8 256x64 macros, which the sign-off configuration adds to each macro.
 
 The drop is judged with the views' power and the stated figures together, so
 it counts the macros twice and is pessimistic by the views' share, 68.4 mW
-of the 169.0 mW. We have not run the drop without the views' power.
+of the 168.4 mW. We have not run the drop without the views' power.
 
 Checks of the views
 -------------------

@@ -116,3 +116,39 @@ database it found the one net and added 2 buffers, rerouted 3 nets with 0
 markers, and left no pin over the slew or capacitance limit at SS with the
 round's own SPEF. Setup stayed at +9.23 ps in the flow's report. A first
 try without taking the case value off added nothing.
+
+Release build
+-------------
+
+The clean clone was brought to commit 2d99c7d, where ``make signoff`` reused
+every stage through round 2 (their inputs unchanged), ran the third round,
+the GDS, the hand-off views, the own checks and their damaged inputs (all as
+they must) and ``signoff --record``, from 03:36 to 04:49 UTC. The third
+round's netlist and DEF equal those of a separate run of the round from the
+same inputs byte for byte.
+
+::
+
+  PASS  electrical   13 of 13 items passed, 404 s
+  PASS  slack        36 of 36 items passed, 408 s
+  PASS  equiv        6 of 6 items passed, 140 s
+  PASS  gatesim      24 of 24 items passed, 794 s
+  OPEN  mutants      1 of 2 items passed, 1550 s
+  SIGNOFF OPEN langkawi_pdcch (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+=========================  ================  ================
+figure                     round 2           round 3
+=========================  ================  ================
+setup, SS                  +12.0 ps          +12.0 ps
+hold, FF                   +5.2 ps           +5.2 ps
+worst slew, SS             0.539 ns          0.303 ns
+cells in the database      100,282           100,284
+verdict                    FAIL (electrical) OPEN (mutants)
+=========================  ================  ================
+
+In the shift mode sign-off timed 10,951 endpoints from ``scan_en``: setup
++6,144 ps at SS and hold +24.4 ps at FF at worst. The rtl check proved all
+but 6 of 34,326 compare points, which rest on 20,000 random cycles
+(``u_gold_seq.prep_x2``, sign-off's note). The hold-buffer check gave 1.25%
+with every hold cell counted and 1.11% with the resizer's names alone, the
+rule before this release.

@@ -43,6 +43,12 @@ R13   start rebuilt, 5caf315     routed      +4.6      0.0       --        0    
 R13   ECO with spares, 5 tries   routed      -184.4    --        --        0           91-94  --
 R13   ECO, far tap, 64ab69d      routed      -186.1    --        --        0           0      --
 R13   ECO, sign-off, 44e70d3     routed      +4.6      0.0       +5.2      0           0      --
+R14   new layout, 72783c2        clock tree  +0.3      0.0       -17.5     --          --     --
+R14   same                       global rt.  +0.0      0.0       -8.6      0           --     --
+R14   same                       routed      +9.4      0.0       --        0           0      38,881
+R14   closing round 1            routed      -25.7     -0.11     --        0           0      --
+R14   closing round 2, sign-off  routed      +12.0     0.0       +5.2      0           0      38,589
+R14   round 3, slew, sign-off    routed      +12.0     0.0       +5.2      0           0      38,590
 ====  =========================  ==========  ========  ========  ========  ==========  =====  ==========
 
 The hold column gives what the flow's hold repair left, worst over both
@@ -53,12 +59,15 @@ gives sign-off's routing markers, which the fifth try removed. R08's record (``r
 gives the clock tree's figures at each stage. R13's rows are the erratum's
 ECO on R12's database (``runs/r13_erratum_eco.rst``); its sign-off row
 passed timing and routing but failed equivalence, rtl, gate simulation and
-slew, so release 1.3 was not made.
+slew, so release 1.3 was not made. R14's rows are release 1.3's new layout
+(``runs/r14_port_repairs.rst``). Its round 2 sign-off row failed only the
+slew of one net, which the third round buffers, and the round 3 row is the
+release build's sign-off (SIGNOFF OPEN, mutants open).
 
 Area in the sign-off rows is the standard-cell area of the sign-off command
 plus the macros. Their DRC column counts the router's markers, the
 KLayout deck having passed. ``runs/signoff.csv`` holds the sign-off figures
-of R11, recorded by ``make signoff``. R09's and R10's record is
+of R14's third round, recorded by ``make signoff``. R09's and R10's record is
 ``runs/r09_two_round_repair.rst``, R11's ``runs/r11_chip_port_hold.rst``.
 R11's first two rows are the flow's report after the closing repair's
 first round, in its two attempts.
