@@ -152,3 +152,21 @@ but 6 of 34,326 compare points, which rest on 20,000 random cycles
 (``u_gold_seq.prep_x2``, sign-off's note). The hold-buffer check gave 1.25%
 with every hold cell counted and 1.11% with the resizer's names alone, the
 rule before this release.
+
+The release bars (``signoff run signoff/langkawi_pdcch.toml --release``) then
+ran in the same clone from 04:49 to 05:16 UTC:
+
+::
+
+  FAIL  mutants      1 of 2 items passed, 1456 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF FAIL langkawi_pdcch (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The mutant bar is 23 of 30 against 26 (76.7% against 85% at release), with
+the seven survivors of the pending row.
+
+What was not run: the flow from an empty folder at commit 2d99c7d itself
+(the stages through round 2 came from 72783c2, whose flow inputs are the
+same), release 1.2's database for its own 14 hold endpoints of the flow's
+report (a rebuild was started and stopped for want of memory beside this
+build), and ``LANES`` = 2 through the flow.
