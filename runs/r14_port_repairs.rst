@@ -10,7 +10,8 @@ change the register port's handshake, the intake's ready logic and the
 occasion sequencer, so they were laid out by the whole flow from synthesis
 rather than by a functional ECO on release 1.2's database, whose patch had
 already failed equivalence on R13. The flow, its settings, floorplan and
-closing repair are release 1.1's (commit 19f61a6), unchanged.
+two closing rounds are release 1.1's (commit 19f61a6), and a third round was
+added (below).
 
 Flow
 ----

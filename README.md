@@ -10,7 +10,7 @@ assertion fired on a legal arm, and a next occasion could start before the
 last loop update of the one before had written THETA and PHI. The repairs
 add registers and change the handshake, so release 1.3 is a new layout of the
 whole block from the RTL, with release 1.1's flow, floorplan and closing
-repair unchanged. Its build gave SIGNOFF OPEN with only the mutant bar open, and the release bars failed on that bar alone, so it is not signed off.
+repair, to which a third round was added for nets over the slew limit. Its build gave SIGNOFF OPEN with only the mutant bar open, and the release bars failed on that bar alone, so it is not signed off.
 
 Langkawi-PDCCH is the PDCCH demodulator of a 5G mmWave handset modem. It takes
 the frequency-domain REs of one FR2 carrier (120 kHz subcarrier spacing, up to
