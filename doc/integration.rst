@@ -63,11 +63,17 @@ item                        release 1.2                       release 1.3
 ``LLR_SCALE`` reset         0x39 (offset -7)                  0x3D (offset -3)
 LLR level at reset          every LLR at the bound of 31      mean magnitude 9.02 in the model
 register access             about 3 host cycles to            at most 8 host cycles to
-                            ``reg_ack``, no stated bound      ``reg_ack``, and ``reg_ack``
+                            ``reg_ack``, no stated bound      ``reg_ack``, 18 for the first
+                                                              access after a core reset
+                                                              (from the later of ``reg_req``
+                                                              and leaving reset); ``reg_ack``
                                                               falls at most 8 host cycles
                                                               after ``reg_req``
 request across a core       acknowledged during the reset,    carried out after the reset, on
-reset                       read data 0 or the write lost     the reset values
+reset                       read data 0 or the write lost     the reset values; one
+                                                              acknowledged one to two host
+                                                              cycles before the fall may be
+                                                              carried out again
 RE after an aborting RE     discarded, armed occasion lost    starts the armed occasion, or
                                                               waits with ``re_ready`` low
 STATUS at the last beat     could read the new state with     state and count change together
@@ -258,8 +264,9 @@ have no hold check. The host must therefore:
 * take ``reg_rdata`` only while ``reg_ack`` is high,
 * raise ``reg_req`` again only after it has seen ``reg_ack`` low.
 
-An access takes at most 8 host cycles from ``reg_req`` to ``reg_ack``
-(interface notes, Register port).
+An access takes at most 8 host cycles from ``reg_req`` to ``reg_ack``, or
+18 for the first access after a core reset, counted from the later of
+``reg_req`` and the core's leaving reset (interface notes, Register port).
 
 Scan
 ----
@@ -303,14 +310,14 @@ every strap. The block's drop was judged at SS with the feed points where the
 straps cross a 25 um grid (216 for ``VDD`` and 224 for ``VSS``, in
 ``signoff/ir_sources.toml``), which stand for the vias of the chip grid.
 
-============================  =============  ===============  ===============
+============================  ===============  ===============  ===============
 IR drop, SS                   R11              R12              R14
 ============================  ===============  ===============  ===============
 block, ``VDD``                2.20% (13.9 mV)  2.20% (13.9 mV)  2.19% (13.8 mV)
 block, ``VSS``                1.59% (10.0 mV)  1.59% (10.0 mV)  1.66% (10.4 mV)
 left for the chip grid        0.80% (5.0 mV)   0.80% (5.0 mV)   0.81% (5.1 mV)
 workload power                169.0 mW         169.0 mW         168.4 mW
-============================  =============  ===============  ===============
+============================  ===============  ===============  ===============
 
 The specification allows 3% of 0.63 V per rail in all. The chip grid's drop
 down to the feed points adds to the block's, so the chip grid may drop only

@@ -151,9 +151,11 @@ The port uses a four-phase handshake on ``host_clk``:
 Only the request and the acknowledge cross between the clocks, each through a
 two-flop synchronizer. With the core out of reset, an access takes about 3
 host cycles and 4 core cycles from ``reg_req`` to ``reg_ack``, and at most 8
-host cycles, and ``reg_ack`` falls at most 8 host cycles after ``reg_req``
-falls. Registers are 32 bits at word addresses. Bits not listed read as 0
-and ignore writes. Unlisted addresses read as 0 and ignore writes.
+host cycles, or 18 for the first access after a core reset, counted from the
+later of ``reg_req`` and the core's leaving reset; ``reg_ack`` falls at most
+8 host cycles after ``reg_req`` falls. Registers are 32 bits at word
+addresses. Bits not listed read as 0 and ignore writes. Unlisted addresses
+read as 0 and ignore writes.
 
 Registers
 ~~~~~~~~~
@@ -288,7 +290,8 @@ carried out once.
    ``host_clk`` after the fall, with the read data from before the reset.
    Such a request, and one whose ``reg_ack`` rose less than one host cycle
    before the fall, is carried out again after the reset, so a write still
-   holds. An RE offered in the first cycle after
+   holds; one whose ``reg_ack`` rose one to two host cycles before the fall
+   may be carried out again. An RE offered in the first cycle after
    ``rst_n`` rises is held by ``re_ready`` low and taken once ``re_ready``
    rises. The host side is not affected.
 

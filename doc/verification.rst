@@ -377,7 +377,9 @@ they check that
 * every LLR byte of every case lies in -31 to 31, and all 1,188 beats of the
   extremes run's full-CORESET occasion carry only 31 and -31,
 * a three-symbol occasion at 25 dB SNR at the reset offset has a mean LLR
-  magnitude of 7.6 to 16.8 with no LLR at the bound (9.02 at -3).
+  magnitude of 7.6 to 16.8 with no LLR at the bound (9.02 at -3). Release
+  1.2's reset value of -7 gave 31.0, every LLR at the bound, and the test ran
+  as an expected failure until release 1.3 corrected the reset value.
 
 For the commands whose outcome depends on timing they check that
 
@@ -395,9 +397,7 @@ For the commands whose outcome depends on timing they check that
   occasion, and accepted once an LLR_WAIT comes between.
 
 A damaged EITHER word (its value, its rule or the word itself missing) makes
-``check_case`` report the handshake case. Release 1.2's reset value
-  of -7 gave 31.0, every LLR at the bound, and the test ran as an expected
-  failure until release 1.3 corrected the reset value.
+``check_case`` report the handshake case.
 
 Checks on bad inputs
 --------------------
