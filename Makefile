@@ -193,6 +193,7 @@ ir-sources: floorplan
 # OWN CHECKS
 include scripts/checks.mk
 include scripts/power.mk
+include scripts/sweep.mk
 
 # CONTINUOUS INTEGRATION
 SIGNOFF_CONFIG = signoff/langkawi_pdcch.toml
@@ -217,6 +218,7 @@ ci-model:
 ci-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-rtl
 	$(MAKE) --no-print-directory check-power-rules check-power-rules-bad
+	$(MAKE) --no-print-directory check-phases check-phases-bad check-lanes2 check-lanes2-bad
 
 # The flow through placement, the sign-off command's early checks on the placed database, and the
 # project's own checks that need no clock tree, each also on its damaged input.

@@ -528,6 +528,13 @@ Results
        ``occ_abort`` match in the logic of ``done``), against 14. The
        survivors are the ``intake`` and ``dmrs_est`` rows below
      - the same run
+   * - bench sweep, ``LANES`` = 1
+     - all 12 runs pass at each of 81 host clock phases (972 runs)
+     - ``make check-phases``, 2026-12-24
+   * - bench sweep, ``LANES`` = 2
+     - all 12 runs pass at each of 81 host clock phases (972 runs); the
+       workload run's drain takes 3,568 cycles
+     - ``make check-lanes2``, 2026-12-24
    * - model self-checks
      - 58 of 58 tests pass, the level test at the reset offset among them,
        and the cases match their generator
@@ -702,3 +709,51 @@ all three in 16 s:
   pass lane_gate_reset_term: the command exited with 2 and printed 'u_lane_gate.enable 1, test_enable 0 in IDLE with the core out of reset'
   pass wgt_bank3_reset_enable: the command exited with 2 and printed 'u_wgt_mem.g_bank[3].u_ram.u_macro.ce_in is high while the core registers hold their reset values'
   pass lanes_on_stuck: the command exited with 2 and printed 'u_lane_gate.enable 1, test_enable 0 in RECEIVE with the core out of reset'
+
+Bench sweep
+-----------
+
+The sign-off bench runs each case once, with the host clock's first edge at
+1.371 ns and the package's ``LANES`` as committed (1). ``make check-phases``
+and ``make check-lanes2`` (``scripts/check_bench_sweep.sh``) build the same
+bench with Verilator from a copy of the RTL, as the power-rule check does,
+with ``LANES`` set to 1 or 2, and run all 12 runs of ``design.json`` with
+``+host_phase_ns`` at 0 to 4.0 ns in steps of 0.05 ns. The host period is
+4.5 core periods, so its edges meet ``clk`` at two phases half a core period
+apart, and the 81 starts move each of them across the core period at nine
+points or more. A run passes only when it ends with ``BENCH PASS``, prints no
+``BENCH FAIL`` and reports the lane count and phase that it was given. Each
+sweep takes about 35 s with its build, at 8 runs side by side.
+
+Both sweeps passed on 2026-12-24, at the commit that added them: 972 of 972
+runs each. So the outcomes that the handshake run accepts across a core
+reset, and the STATUS reads at a held last beat, hold at every phase tried
+and not only at the bench's own. With two lanes, every case gives the same
+beats as with one.
+
+``make check-phases-bad`` and ``make check-lanes2-bad`` apply a mutation with
+a sed script from ``tests/cases/sweep/`` and expect the sweep to fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 36
+
+   * - mutation
+     - sed script
+     - what failed, 2026-12-24
+   * - ``host_port``: the request is dropped after the first host cycle of
+       acknowledge, not the fourth
+     - ``retire_on_first_ack.sed``
+     - ``handshake`` at all 81 phases: ``BENCH FAIL cmd.hex line 151:
+       register 0x04 read 00000108, expected 00b50082``; the other runs pass
+   * - ``drain_seq``, two lanes: lane 1 takes the current PRB's weight for an
+       odd RE that straddles into the next PRB
+     - ``lane1_straddle_weight.sed``
+     - 9 of the 12 runs at all 81 phases, the workload run with ``BENCH FAIL
+       LLR beat 22 of occasion 0``; this code is not built with one lane
+
+A weakness found with the sweep: with the request dropped after the third
+host cycle of acknowledge instead of the fourth (``confirm_q == 2'd2`` in
+``retire``), all 972 runs still pass. The fourth cycle rests on the analysis
+of the acknowledge's fall in the interface notes (Resets), not on a run that
+needs it.

@@ -16,10 +16,10 @@ CHECK_PYTHON = $(OPENROAD) -threads 1 -python -exit -no_splash
 .PHONY: check-clock-bad check-hold-buffers-bad check-vt-bad check-utilization-bad check-fourstate-bad check-scan-bad
 
 checks: check-clock check-hold-buffers check-vt check-utilization check-fourstate check-scan check-views check-ports \
-	check-power-rules
+	check-power-rules check-phases check-lanes2
 
 checks-bad: check-clock-bad check-hold-buffers-bad check-vt-bad check-utilization-bad check-fourstate-bad check-scan-bad \
-	check-views-bad check-ports-bad check-power-rules-bad
+	check-views-bad check-ports-bad check-power-rules-bad check-phases-bad check-lanes2-bad
 
 check-cell-models:
 	scripts/cell_models.sh $(CHECK_CELLS)

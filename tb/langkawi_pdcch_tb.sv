@@ -152,8 +152,15 @@ module langkawi_pdcch_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // +host_phase_ns=T moves the first host_clk edge, and with it the phase of every host edge against
+  // clk, so that the project's own sweep can run each case at other phase relations.
+  real host_phase_ns = HOST_PHASE_NS;
+
   initial begin
-    #(HOST_PHASE_NS);
+    void'($value$plusargs("host_phase_ns=%f", host_phase_ns));
+    if (host_phase_ns < 0.0 || host_phase_ns >= HOST_PERIOD_NS)
+      fail($sformatf("+host_phase_ns=%f lies outside 0 to one host period", host_phase_ns));
+    #(host_phase_ns);
     forever #(HOST_PERIOD_NS / 2.0) host_clk = ~host_clk;
   end
 
@@ -894,8 +901,8 @@ module langkawi_pdcch_tb;
     load_case();
     if (failed)
       @(never);
-    $display("test %s: %0d commands, %0d LLR beats, re_stall %0d, llr_stall %0d, seed %0d, power-up %s, LANES %0d",
-             test_name, command_count, expected_count, re_stall, llr_stall, seed, power_up, LANES);
+    $display("test %s: %0d commands, %0d LLR beats, re_stall %0d, llr_stall %0d, seed %0d, power-up %s, LANES %0d, host phase %.3f ns",
+             test_name, command_count, expected_count, re_stall, llr_stall, seed, power_up, LANES, host_phase_ns);
 
     // POWER-UP RESET
     // rst_n rises only after host_rst_n has been low for 4 host cycles. The pins may then rise in

@@ -125,7 +125,7 @@ The project needs these tools of the machine image. CI installs only PyYAML
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants on the RTL and the power-rule check; the model's self-checks; the flow through placement; `signoff --early` on the placed database; the floorplan, utilization, threshold-voltage, scan and four-state checks, each also on its bad input |
+| `make ci` | the test command: lock, design, bench, coverage and mutants on the RTL, the power-rule check, and the bench sweep over 81 host clock phases with one lane and with two (`check-phases`, `check-lanes2`); the model's self-checks; the flow through placement; `signoff --early` on the placed database; the floorplan, utilization, threshold-voltage, scan and four-state checks, each also on its bad input |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages of this checkout's RTL; each saves its database under `build/flow`, and a stage reruns when the content of its inputs changes. CI runs the flow through placement |
 | `make close`, `make gds` | the closing repair on the routed database in three rounds (`flow/eco.tcl` twice, then `flow/eco_nets.tcl`), each a flow variant with its own final stage, and the GDS of the last; sign-off, the hand-off views and the own checks read the third round's database |
 | `make place-repair` | the placed database with setup repaired, for the record of placed timing |
