@@ -85,7 +85,8 @@ and the sign-off command.
        3000 ps budget. The 83 scan enable pins of the ``host_clk`` registers
        are held at 1, because sign-off bounds a path between the clocks at
        0.9042 ns, so the enable's change into them is not timed (listed in
-       the README).
+       the README). One shift clock on both pins was tried on R14 and missed
+       hold between the two trees (-82 ps at FF), so it was not kept.
      - ``signoff run --early`` in both modes in CI; the flow's
        unconstrained-endpoint check; the whole sign-off run of R14 in both
        modes (sdc, constrained, slack in ``shift`` through the scan

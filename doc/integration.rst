@@ -296,7 +296,10 @@ muxes are therefore timed in that mode, which also covers capture at 10 ns on
 ``clk``. The 83 scan enable pins of chain 31's registers on ``host_clk`` are
 held at 1 instead, so the enable's change is not timed there: a path from
 ``scan_en`` to them crosses the clocks, and sign-off bounds every such
-crossing at 0.9042 ns, under the 3000 ps budget. ``test_mode`` bypasses the
+crossing at 0.9042 ns, under the 3000 ps budget. Timing shift with one
+clock on both pins instead missed hold between the two trees by up to 82 ps
+on R14 (record of R14, Shift with one clock on both pins), since the layout's
+hold repair saw two clocks. ``test_mode`` bypasses the
 reset synchronizers, so that the pins control reset in test. ``scan_en`` is
 also the test enable of every clock gate. In function both must be tied to 0.
 

@@ -137,15 +137,15 @@ same inputs byte for byte.
   OPEN  mutants      1 of 2 items passed, 1550 s
   SIGNOFF OPEN langkawi_pdcch (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
-=========================  ================  ================
-figure                     round 2           round 3
-=========================  ================  ================
-setup, SS                  +12.0 ps          +12.0 ps
-hold, FF                   +5.2 ps           +5.2 ps
-worst slew, SS             0.539 ns          0.303 ns
-cells in the database      100,282           100,284
-verdict                    FAIL (electrical) OPEN (mutants)
-=========================  ================  ================
+=========================  ==================  ================
+figure                     round 2             round 3
+=========================  ==================  ================
+setup, SS                  +12.0 ps            +12.0 ps
+hold, FF                   +5.2 ps             +5.2 ps
+worst slew, SS             0.539 ns            0.303 ns
+cells in the database      100,282             100,284
+verdict                    FAIL (electrical)   OPEN (mutants)
+=========================  ==================  ================
 
 In the shift mode sign-off timed 10,951 endpoints from ``scan_en``: setup
 +6,144 ps at SS and hold +24.4 ps at FF at worst. The rtl check proved all
@@ -171,3 +171,33 @@ What was not run: the flow from an empty folder at commit 2d99c7d itself
 same), release 1.2's database for its own 14 hold endpoints of the flow's
 report (a rebuild was started and stopped for want of memory beside this
 build), and ``LANES`` = 2 through the flow.
+
+Shift with one clock on both pins (trial, not kept)
+---------------------------------------------------
+
+The scan enable's path into the 83 scan enable pins of chain 31's
+``host_clk`` registers is held at 1 in shift, because it crosses the clocks.
+On 2026-12-24 a copy of the shift constraints took the other model: the
+tester drives ``clk`` and ``host_clk`` from one 100 MHz shift clock, one
+clock on both pins, with no crossing exceptions in shift and no case value
+on those scan enables. Sign-off timed it on R14's third round in the release
+clone (``signoff run --only crossings,slack,clocks,sdc,constrained,exceptions``
+with the variant configuration outside the checkout, 7 minutes):
+
+::
+
+  PASS  crossings    7 of 7 items passed, 70 s
+  FAIL  slack        30 of 36 items passed, 183 s
+          fail hold/shift/FF: -0.082255 ns (at least 0), u_host_port.core_wdata[28]$_DFFE_PP_/QN to u_ctrl_regs.bitmap_s[188]$_SDFFE_PP0P_/D; 353 of 35246 endpoints miss, by 11.75 ns in all
+          fail output_hold/shift/FF: -0.046506 ns (at least 0), u_host_port.reg_rdata[18]$_DFFE_PP_/QN to reg_rdata[18]; 33 of 101 endpoints miss, by 1.207 ns in all
+  PASS  constrained  19 of 19 items passed, 429 s
+
+(SS and TT missed the same two ways, by less.) With one clock, the paths
+between the two trees are timed for hold as paths of one clock, which the
+layout's hold repair never saw: the host side's address and write data reach
+the core's registers up to 82 ps early. The register port's budgets then
+count from the mean arrival of both trees, which the ``clk`` registers set,
+so ``reg_rdata`` misses its output hold. The model would need a new hold
+repair of the layout, so the shift constraints keep two clocks, and the
+enable's change into chain 31 stays untimed. Whether sign-off passed the
+enable's own paths into those 83 pins in this trial was not read.

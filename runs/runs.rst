@@ -49,6 +49,7 @@ R14   same                       routed      +9.4      0.0       --        0    
 R14   closing round 1            routed      -25.7     -0.11     --        0           0      --
 R14   closing round 2, sign-off  routed      +12.0     0.0       +5.2      0           0      38,589
 R14   round 3, slew, sign-off    routed      +12.0     0.0       +5.2      0           0      38,590
+R14   shift on one clock, trial  routed      +12.0     0.0       -82.3 FF  --          --     --
 ====  =========================  ==========  ========  ========  ========  ==========  =====  ==========
 
 The hold column gives what the flow's hold repair left, worst over both
@@ -62,7 +63,9 @@ passed timing and routing but failed equivalence, rtl, gate simulation and
 slew, so release 1.3 was not made. R14's rows are release 1.3's new layout
 (``runs/r14_port_repairs.rst``). Its round 2 sign-off row failed only the
 slew of one net, which the third round buffers, and the round 3 row is the
-release build's sign-off (SIGNOFF OPEN, mutants open).
+release build's sign-off (SIGNOFF OPEN, mutants open). The trial row times
+shift with one clock on both clock pins, which missed hold between the two
+trees and was not kept.
 
 Area in the sign-off rows is the standard-cell area of the sign-off command
 plus the macros. Their DRC column counts the router's markers, the
