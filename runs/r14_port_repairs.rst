@@ -172,6 +172,23 @@ same), release 1.2's database for its own 14 hold endpoints of the flow's
 report (a rebuild was started and stopped for want of memory beside this
 build), and ``LANES`` = 2 through the flow.
 
+Sign-off again at commit 5bab173
+--------------------------------
+
+``make signoff`` ran again in the release clone, brought to commit 5bab173
+(bench sweep over host clock phases and ``LANES`` = 2, notes), from 07:53 to
+08:29 UTC on 2026-12-24. Every flow stage was reused by its stamps; the
+hand-off views, the own checks (the two sweeps among them) and the sign-off
+command ran again. Every own check passed and every damaged input failed,
+and sign-off gave the same verdict with the same figures:
+
+::
+
+  OPEN  mutants      1 of 2 items passed, 1127 s
+  SIGNOFF OPEN langkawi_pdcch (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, record
+
+``--release`` was not run again.
+
 Shift with one clock on both pins (trial, not kept)
 ---------------------------------------------------
 

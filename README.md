@@ -28,7 +28,11 @@ gave SIGNOFF OPEN at commit 2d99c7d on 2026-12-24: 27 checks passed, among them 
 gate simulation, slew, routing, DRC, LVS and IR drop, and every own check
 passed with each damaged input failing as it must. `signoff run signoff/langkawi_pdcch.toml --release` in the same clone gave
 SIGNOFF FAIL: 28 checks passed and the mutant bar failed (76.7% against at
-least 85% at release).
+least 85% at release). `make signoff` ran again in the same clone at commit
+5bab173 on 2026-12-24, which adds the bench sweep and changes notes but not
+the design or its flow: every flow stage was reused, and it gave the same
+verdict, 27 passed with only mutants open, with the same figures in
+`runs/signoff.csv`; `--release` was not run again there.
 
 Two items stand open. The mutant bar: 23 of 30 mutants caught against 26,
 under the pending row's `tool:` reason (three survivors break internal power
