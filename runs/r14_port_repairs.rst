@@ -187,7 +187,14 @@ and sign-off gave the same verdict with the same figures:
   OPEN  mutants      1 of 2 items passed, 1127 s
   SIGNOFF OPEN langkawi_pdcch (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, record
 
-``--release`` was not run again.
+``signoff run signoff/langkawi_pdcch.toml --release -j 6`` then ran in the
+same clone at commit b4ac011 (README and this record on top), from 09:01 to
+09:41 UTC:
+
+::
+
+  FAIL  mutants      1 of 2 items passed, 1611 s
+  SIGNOFF FAIL langkawi_pdcch (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels
 
 Shift with one clock on both pins (trial, not kept)
 ---------------------------------------------------

@@ -32,7 +32,9 @@ least 85% at release). `make signoff` ran again in the same clone at commit
 5bab173 on 2026-12-24, which adds the bench sweep and changes notes but not
 the design or its flow: every flow stage was reused, and it gave the same
 verdict, 27 passed with only mutants open, with the same figures in
-`runs/signoff.csv`; `--release` was not run again there.
+`runs/signoff.csv`. `--release` there at commit b4ac011 (a README and
+record change on top) gave SIGNOFF FAIL, 28 passed, failed only on mutants,
+as before.
 
 Two items stand open. The mutant bar: 23 of 30 mutants caught against 26,
 under the pending row's `tool:` reason (three survivors break internal power
